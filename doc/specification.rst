@@ -1,0 +1,411 @@
+Shaddock-NCE specification
+==========================
+
+Shaddock-NCE is an output-stationary INT8 convolution engine with 24-bit
+accumulators, built in IHP SG13G2 for a 103 MHz core clock (9.71 ns). Its 64
+processing elements (PEs) sit in four identical partitions of ``CHANNELS`` x 4
+PEs (``CHANNELS`` = 4 output channels by 4 pixels). Partitions 0 and 1 form half
+0, partitions 2 and 3 form half 1, and partition p is the partner of partition
+p+2. The engine runs in one of two modes:
+
+- Performance mode. The halves compute separate output tiles, 64 MACs per cycle.
+- Redundancy mode. Both halves compute the same tile, half 1 exactly one cycle
+  behind half 0. A comparator checks the drained accumulators of partners bit by
+  bit and replays the tile on a mismatch. 32 MACs per cycle.
+
+Operands come from the cluster's shared L1 as Hsiao (72,64) SEC-DED codewords
+over a 72-bit request/grant port. Software programs a job over APB3.
+
+We build two levels: ``nce_part`` is hardened once and placed four times, and
+``nce_top`` holds the four copies, its own logic and six SRAMs. Ports and
+registers are given in the interface specification. This document gives the
+behaviour that the reference model (``model/nce_model.py``) implements and that
+the testbench checks cycle by cycle.
+
+Data layout
+-----------
+
+A word is 64 bits, stored in L1 with its 8 check bits as a 72-bit codeword
+(bits 63:0 data, bits 71:64 check). Byte b of a word is channel b of a group of
+8 channels. ``IN_W`` = ``OUT_W`` + 2 and ``IN_H`` = ``OUT_H`` + 2, because the
+3x3 convolution is computed without padding. ``IN_GROUPS`` and ``OUT_GROUPS`` are
+the input and output channel counts divided by 8. All L1 addresses below are word
+addresses (byte address bits 31:3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Array
+     - Word address
+     - Word contents
+   * - Input
+     - ``IADDR`` + (y * ``IN_W`` + x) * ``IN_GROUPS`` + g
+     - input channels 8g to 8g+7 of pixel (y, x)
+   * - Weights
+     - ``WADDR`` + (((k * 2 + q) * 9 + pos) * ``IN_GROUPS`` + g) * 4 + c
+     - weights of input channels 8g to 8g+7 for output channel 8k + 4q + c at
+       kernel position pos = 3 * ky + kx
+   * - Output
+     - ``OADDR`` + (y * ``OUT_W`` + x) * ``OUT_GROUPS`` + k
+     - output channels 8k to 8k+7 of pixel (y, x), INT8
+
+Output channel group k (8 channels) is computed by one half: its channels 0 to 3
+by the even partition of the half (q = 0) and 4 to 7 by the odd one (q = 1).
+
+Arithmetic
+----------
+
+Each PE multiplies a signed weight byte by a signed activation byte and adds the
+16-bit product to its 24-bit accumulator. Every addition saturates at
++(2^23 - 1) and -(2^23 - 1). The first MAC of a tile loads the product, so a
+tile's sum starts from zero. The MACs of a tile are applied in step order and,
+within a step, in byte order 0 to 7, which fixes the result of saturation.
+
+Requantization turns an accumulator value a into an output byte::
+
+    product = a * SCALE                      (SCALE unsigned 16 bits)
+    rounded = (product + (1 << (SHIFT - 1))) >>> SHIFT   (SHIFT > 0)
+    rounded = product                        (SHIFT = 0)
+    out     = clamp(rounded + ZERO_POINT, -128, 127)
+
+``>>>`` is an arithmetic shift and ``ZERO_POINT`` is signed. ``STATUS.SAT`` is set
+when a value that is requantized equals +(2^23 - 1) or -(2^23 - 1).
+
+Job
+---
+
+A job computes one 3x3 layer. Software writes the descriptor registers, then
+``CMD.START``. The start is checked in the core cycle in which the write takes
+effect:
+
+- ``STATUS.ERR_CFG`` refuses a descriptor that the engine can't run: ``OUT_W`` zero
+  or not a multiple of 4, ``OUT_H``, ``IN_GROUPS`` or ``OUT_GROUPS`` zero,
+  ``OUT_GROUPS`` odd in performance mode, a bank image larger than 1024 words
+  (3 * ``IN_W`` * ``IN_GROUPS``), or a weight image larger than a partition's 1024
+  words (36 * ``IN_GROUPS`` * ``OUT_GROUPS`` / 2 in performance mode, 36 *
+  ``IN_GROUPS`` * ``OUT_GROUPS`` in redundancy mode).
+- ``STATUS.ERR_MODE`` refuses a start without ``CTRL.RELOAD`` when no weights are
+  resident (``STATUS.WVALID`` = 0) or when the resident weights were loaded in the
+  other mode (``STATUS.WMODE`` differs from ``CTRL.MODE``). Otherwise half 1 would
+  compute with half 0's weights, or the comparator would see false mismatches.
+
+A refused start sets its bit and nothing else: no L1 request follows and no
+fault output pulses. An accepted start sets ``STATUS.BUSY``, clears
+``PERF_CYCLES`` and runs the job in three phases.
+
+1. Weight load, when ``CTRL.RELOAD`` is set. The loader reads the weight array in
+   address order (``OUT_GROUPS`` * ``IN_GROUPS`` * 72 words) and writes each
+   word, as received, into the weight buffers. In performance mode group k goes
+   to half k mod 2 only; in redundancy mode every word goes to both partners.
+   Within a partition the word lands at address kl * 36 * ``IN_GROUPS`` + (pos *
+   ``IN_GROUPS`` + g) * 4 + c, where kl = k / 2 (performance) or k (redundancy).
+   ``WVALID`` is cleared at the start of the load and set, with ``WMODE`` =
+   ``CTRL.MODE``, when its last word is written.
+2. Fill of bank 0 with the input rows 0 to 2 (3 * ``IN_W`` * ``IN_GROUPS`` words
+   from ``IADDR`` + 0, in address order, to bank addresses 0 upwards).
+3. Compute. Output row y reads bank y mod 2, which holds input rows y to y+2 at
+   bank address (r * ``IN_W`` + x) * ``IN_GROUPS`` + g. While row y computes,
+   the loader fills the other bank for row y+1 as soon as that bank is released.
+
+The job ends when every tile has committed and every result word has been
+granted on L1. ``BUSY`` then falls and ``DONE`` rises in the same cycle.
+
+Tiles and steps
+---------------
+
+Row y is computed as a sequence of tiles. For each group pair kp (0 to
+``OUT_GROUPS`` / 2 - 1 in performance mode, 0 to ``OUT_GROUPS`` - 1 in
+redundancy mode), for each pixel group xg (0 to ``OUT_W`` / 4 - 1), one tile
+computes pixels x = 4 xg to 4 xg + 3. Half h computes group k = 2 kp + h in
+performance mode; both halves compute k = kp in redundancy mode. Since both halves
+read the same pixels at the same partition addresses, the address generator
+produces one issue stream, and half 1 receives it one cycle after half 0.
+
+A tile has 9 * ``IN_GROUPS`` steps (pos 0 to 8, and g 0 to ``IN_GROUPS`` - 1
+inside each pos) of 8 cycles each. In step cycles 0, 2, 4 and 6 the address
+generator issues read i (i = 0 to 3): weight row i at partition address kl * 36 *
+``IN_GROUPS`` + (pos * ``IN_GROUPS`` + g) * 4 + i, and activation column i at bank
+address (ky * ``IN_W`` + 4 xg + i + kx) * ``IN_GROUPS`` + g. The next tile's first
+step follows the last step of the previous tile with no gap unless a stall rule
+below holds it.
+
+Issue pipeline
+--------------
+
+Cycle n is the cycle in which a half-0 issue leaves the top's issue registers
+(``iss_valid_i`` high at partitions 0 and 1, bank address register loaded). The
+active bank serves half 0 in that cycle and half 1, with the same address, in
+cycle n+1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Weight row i (partition)
+     - Activation column i (top)
+   * - n
+     - at the partition pins
+     - bank address register, SRAM samples at the end
+   * - n+1
+     - issue register at the pins, SRAM samples at the end
+     - SRAM access
+   * - n+2
+     - SRAM access
+     - capture register at the bank
+   * - n+3
+     - capture register at the macro pins, Hsiao decode
+     - bank mux and decode, launch register beside the partitions
+   * - n+4
+     - operand register
+     - operand register (``act_load_i`` at the pins in n+3)
+
+This is the fixed latency of the plan: 4 cycles from the partition's read
+address register to the PE operand register, and 5 from the top's bank address
+register. Each operand register (one per weight row and one per activation
+column, a whole decoded word) is double-buffered. All of them are copied into the
+active registers at the end of cycle n+10 of a step whose first issue was in cycle
+n, and the step's MACs then run in cycles n+11 to n+18, byte t in cycle n+11+t.
+
+The accumulator of the last step takes its final value at the end of cycle n+19,
+and the drain register copies it there. With L the cycle of the last issue of a
+tile at the partition pins (``iss_last_i``), the partition shows its drain on
+``drn_data_o`` in cycles L+15 to L+18, one pixel column per cycle (column 0
+first), channel c in bits 24c+23 to 24c. Half 1 does the same one cycle later.
+
+Comparison and commit
+---------------------
+
+The top registers the four drain ports at the pins (cycles L+16 to L+19 for half
+0) into a drain buffer of 4 beats per partition. In redundancy mode the
+comparator compares partition p's beat, delayed by one cycle, with partition
+p+2's beat, and registers the result. A mismatching beat j sets the mismatch
+register in cycle M = L+18+j. Only the first mismatching beat of a tile counts.
+
+- Pass. If no beat mismatches, the tile commits in cycle C = L+21. In performance
+  mode the comparator is off and every tile commits in cycle L+21.
+- Mismatch. In cycle M the mismatch register drives ``halt_i`` of all four
+  partitions and the hold multiplexers of the three address-generator copies:
+  nothing issues in cycle M+1 and the address generator restarts the mismatching
+  tile, whose first issue is in cycle M+2. Everything in flight for the abandoned
+  tile is discarded, since the replayed tile's first MAC reloads the accumulators.
+  ``fault_mismatch_o`` pulses in cycle M+1 and ``MISMATCH_COUNT`` counts the tile.
+  On the ``REPLAY_LIMIT`` (3) th consecutive mismatch of one tile the job stops
+  with ``STATUS.ERR_REPLAY``.
+
+At most two tiles are uncommitted at a time (the one being drained and the one
+being issued), so the address generator keeps the start state of both.
+
+Requantization and write-back
+-----------------------------
+
+From cycle C the requantizer reads the drain buffer of the committed tile, one
+partition beat (4 values) per cycle, in the order half, pixel, partition: entry
+i = 8h + 2j + q (performance, 16 entries) or i = 2j + q (redundancy, half 0 only,
+8 entries). Word m = 4h + j (performance) or j (redundancy) holds pixel j of
+half h, bytes 0 to 3 from partition 2h and 4 to 7 from partition 2h+1. It enters
+the write buffer in cycle C + 2m + 3. The write buffer holds 16 words, and each
+word is Hsiao-encoded as it is loaded into the L1 request register.
+
+L1 port
+-------
+
+A request is presented on ``l1_req_o`` with ``l1_we_o``, ``l1_addr_o`` and
+``l1_wdata_o`` and held unchanged until ``l1_gnt_i`` is high in the same cycle.
+The read response (``l1_rvalid_i``, ``l1_rdata_i``) comes in the cycle after
+the grant. At the end of each cycle in which no request is presented or the
+presented one is granted, the next request is chosen:
+
+1. the oldest word of the write buffer, if the buffer holds one in that cycle;
+2. otherwise the loader's next read, if it has one: the next weight word while
+   loading weights, else the next input word of a bank fill that may run.
+
+With no request, ``l1_req_o`` is low and the other outputs keep the values of the
+last request. They are cleared (all zero) at every clock edge while the core is
+in reset.
+
+A read granted in cycle c returns in cycle c+1 and is registered at the pins, so
+its word is at the top in cycle c+2. A bank word is written at the end of cycle
+c+2. A weight word is at the partitions' ``load_*`` pins in cycle c+2 and written
+at the end of c+3. The bank's complete flag is visible from cycle c+3 after the
+grant of its last read, and ``WVALID`` from cycle c+4 after the grant of the last
+weight read.
+
+An accepted ``CMD.START`` write takes effect in core cycle a (the cycle in which
+the core side sees the register request). The stream controller sees the start in
+cycle a+1 and the first read request (weights, or bank 0 without a reload) is
+presented in cycle a+2. ``STATUS.BUSY`` reads 1 from cycle a+2.
+
+Stall rules
+-----------
+
+The address generator starts a tile in cycle n (its first issue) only if, in
+cycle n-1, every one of these holds, each as its flag reads in that cycle:
+
+- the tile's bank is complete;
+- every result word of the tile before the previous one has been granted, so that
+  the write buffer holds at most two tiles;
+- no mismatch, stop or replay is in progress.
+
+A word counts as granted from the cycle after its grant. The first tile of the
+job thus starts no earlier than cycle c+4, where c is the grant of bank 0's last
+read, and a tile that follows another without a stall starts two cycles after the
+previous tile's last issue.
+
+The loader's reads form one sequence: the weights, the fill of row 0, the fill of
+row 1 and so on. The fill of row y+1 (y+1 below ``OUT_H``) may begin only when
+the last read of row y's fill has been granted and the bank of row y+1 is
+released. A bank is released at the start of the job, and in cycle C+1 after the
+commit (cycle C) of the last tile of the row that read it. A replayed tile starts
+in cycle M+2 without these checks, since they held when it first started.
+
+The halt clears only the partitions' issue registers. The bank reads of cycles M
+and M+1 still happen and are decoded, so their error events count.
+
+Errors
+------
+
+Every weight and activation read is decoded. A single-bit error is corrected,
+counted in ``CE_COUNT`` and pulses ``fault_ce_o``. A double-bit error is counted
+in ``UE_COUNT``, pulses ``fault_ue_o`` and stops the job with ``STATUS.ERR_UE``,
+since both partners would use the same bad word. The counters count cycles with
+at least one event from any of the five decoders (four weight decoders and the
+activation decoder). An event of a weight read issued in cycle n reaches the top
+in cycle n+4 (``ecc_ce_o``, ``ecc_ue_o``), an activation event is registered
+with the launch register in cycle n+3, and both are merged into one event
+register in the next cycle. The fault outputs pulse one cycle after that.
+
+A stop (double-bit error, replay limit) takes effect in the cycle e in which the
+merged event register shows the double-bit error, or in the cycle M of the last
+mismatch. No issue follows from cycle e+1 (or M+1), and no new L1 request is
+chosen at the end of that cycle or later. A request already presented is held
+until it is granted. Nothing more is committed, and words still in the write
+buffer are dropped. ``BUSY`` falls, and the error bit rises, at the end of the
+first cycle from e (or M) on in which no request is presented.
+
+At the normal end of a job ``BUSY`` falls and ``DONE`` rises at the end of the
+cycle in which the last word is granted.
+
+Counters saturate at 65535 and are cleared by any APB write to them. When the
+clear and an event meet in one core cycle, the counter becomes 1, so no event is
+lost.
+
+Interrupt
+---------
+
+``irq_o`` is a level: ``CTRL.IRQ_EN`` and any of ``STATUS.DONE``, ``ERR_UE``,
+``ERR_REPLAY``, ``ERR_MODE`` or ``ERR_CFG``, registered once at the north edge.
+Software clears it by writing 1 to the status bits.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - core
+     - ``clk_i``
+     - 9.71 ns
+     - everything but the APB slave
+   * - APB
+     - ``pclk_i``
+     - 25 ns, asynchronous to the core
+     - ``nce_apb_if``
+   * - scan shift
+     - ``clk_i`` and ``pclk_i``
+     - 40 ns
+     - mode ``shift`` only
+
+``rst_ni`` and ``presetn_i`` are asserted asynchronously and released through a
+two-stage synchronizer in their own domain: the domain leaves reset at the second
+rising edge of its clock after the reset input rises. Under ``test_mode_i`` the
+synchronizers pass both resets straight through, so that scan shift cannot clear
+the chains.
+
+Register access crosses the domains by a four-phase handshake. The APB side
+holds address, direction and write data stable and raises a request. The core
+side synchronizes it (two stages), performs the access in the cycle in which the
+synchronized request is first seen high, and raises an acknowledge with the read
+data and error flag, held until the request falls. The APB side synchronizes the
+acknowledge (two stages), completes the transfer with ``PREADY`` high for one
+cycle, drops the request, and starts the next transfer only once the
+synchronized acknowledge is low again.
+
+The handshake runs cycle by cycle as follows. Both synchronizers have two
+stages, so a signal that changes at an edge of one clock is seen at the second
+edge of the other clock after it.
+
+- APB cycle m is a transfer's setup phase and m+1 the first cycle of its access
+  phase. If the APB side's view of the core reset shows reset in m+1,
+  ``PREADY`` and ``PSLVERR`` are high in m+2 and the transfer ends. Otherwise, if
+  the synchronized acknowledge is low in m+1, the request rises at the edge
+  that ends m+1. If it is high, the APB side waits and raises the request at the
+  end of the first cycle in which it reads low.
+- The core performs the access in the first core cycle a in which the
+  synchronized request reads high after having read low, and its acknowledge,
+  read data and error are visible from cycle a+1.
+- In the first APB cycle p in which the synchronized acknowledge reads high,
+  the APB side loads ``PRDATA`` and ``PSLVERR``, drops the request at the end of
+  p, and shows ``PREADY`` high in p+1.
+- The core drops the acknowledge at the end of the first core cycle in which the
+  synchronized request reads low.
+- After a core reset the core's request edge detector reads the request as
+  having been high. If the synchronized request reads high in a core cycle while
+  no acknowledge is up and the core has not yet seen the request low since its
+  reset, the core answers with the error flag set and performs no access.
+- The APB side's acknowledge synchronizer resets to 1. Its view of the core
+  reset is the core's synchronized reset passed through a two-stage reset
+  synchronizer in the APB domain.
+
+Core reset alone
+    The job is aborted, the core registers return to their reset values
+    (``WVALID`` falls, so the next job needs ``CTRL.RELOAD``), and any read
+    response still in flight is ignored. The L1 output registers have no
+    asynchronous reset: a request presented in the cycle in which ``rst_ni``
+    falls stays stable and completes at the end of that cycle if it is granted,
+    and ``l1_req_o`` is low from the next cycle. The core acts only on a register
+    request that rises after its reset has ended. A request already high at that
+    time is answered with an error (``PSLVERR``) and has no effect, so a START cut
+    by a short core reset can't run again on reset values. While the core is in
+    reset, as seen through a synchronizer in the APB domain, an APB transfer
+    completes with ``PSLVERR`` and has no effect.
+Core reset, first access after it
+    A transfer whose access phase starts in the first APB cycle after the
+    synchronized core reset ends is carried over the handshake normally.
+APB reset alone
+    The job keeps running. A transfer cut by the APB reset takes effect once or
+    not at all, depending on whether the core had seen its request. The next
+    transfer waits until the handshake is idle, because the APB side leaves reset
+    assuming the acknowledge is high.
+APB reset, first access after it
+    A transfer whose access phase starts in the first APB cycle after the APB
+    reset ends waits for the idle handshake and then completes normally.
+
+Test
+----
+
+Full scan with 8 chains in each partition and 8 at the top, shifted at 25 MHz in
+mode ``shift``. Clock gates are ``sg13g2_slgcp_1`` with the test enable
+(``test_mode_i`` or ``scan_en_i``) on SCE. No chain ends on a synchronizer's first
+stage, and a lockup latch separates the APB and core domains in a chain.
+
+Diagnostics
+-----------
+
+``DIAG`` flips bit ``BIT`` of the first drained beat of partition ``PART`` as
+the top registers it, once when ``ARM`` is set (``ARM`` then clears) or on every
+tile while ``PERSIST`` is set. In redundancy mode this gives a mismatch and a
+replay. In performance mode the flipped bit reaches the output.
+
+Throughput
+----------
+
+``PERF_CYCLES`` counts the cycles from the first issue of a job to its last,
+inclusive. The throughput per output channel is the useful MACs of the layer
+divided by ``PERF_CYCLES`` and by ``CHANNELS``. With operands resident and grants
+every cycle no bubble separates tiles, so a layer of 16 input channels, 16 output
+channels and 8 x 32 outputs (589,824 MACs) takes 9,216 cycles in performance
+mode (16.0) and 18,432 in redundancy mode (8.0).
