@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+reviewers who had no part in it. Each finding below came with a failing case
+worked through the plan. The fixes are in the specification, and each finding
+names the test or run that covers it. Findings S1 to S8 came up while the plan
+was turned into the specification and were reviewed the same way. Findings from
+the protocol models are listed in the protocol model notes and repeated here
+when they changed the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - high
+     - With one operand register per PE row and column, the four activation
+       words of a step land on four different cycles, so without a stall columns
+       1 to 3 multiply step s+1 weights by step s activations. With a stall a
+       step takes 14 cycles (36.6 MACs per cycle in place of 64).
+     - Double-buffered operand registers, filled within the fixed latency and
+       copied to the active registers together at the step boundary.
+     - Bench runs ``perf_workload`` and ``redundant_workload`` at full rate, and
+       ``step_index`` (activation byte = step index, weights 1).
+   * - R2
+     - high
+     - The throughput figure per output channel read 4, and layers with 8
+       output channels, 3 input channels or a width of 30 lower it further.
+     - The figure is useful MACs over (last issue - first issue + 1) divided by
+       ``CHANNELS``, on a layer that keeps every lane busy.
+     - ``perf_workload``: 589,824 MACs in 9,216 cycles (16.0);
+       ``redundant_workload``: 18,432 cycles (8.0).
+   * - R3
+     - medium
+     - The 24-bit accumulator overflows above 56 input channels (9 x 64 x 16,129
+       wraps to -7,486,912 and requantizes to -128 for +127).
+     - Saturation at +-(2^23 - 1) with a sticky ``STATUS.SAT``; the model does
+       the same.
+     - ``saturation``: 56 and 64 input channels, operands all +127 and all -128.
+   * - R4
+     - high
+     - The halt shares (3.5 ns top, 5.9 ns partition, to clock-gate enables) add
+       to 9.40 of 9.41 ns, with no room for the gate's setup, its early clock and
+       OCV between the levels. Each level passes alone and flat timing fails.
+     - The halt clears the issue valid registers beside the partition pins, the
+       address-generator copies hold through a multiplexer, and a registered copy
+       stops the clock gates a cycle later. Top share 3.0 ns, partition input
+       delay 3.3 ns.
+     - Flat timing through ``halt_i`` of each partition copy (not run yet);
+       ``replay`` checks that nothing issues in the cycle after the mismatch.
+   * - R5
+     - high
+     - A START applied just before a 5 ns core reset is applied again after it on
+       the reset-value descriptor, because the request is still high.
+     - The core acts only on a request that rises after its reset ends, and
+       answers a request already high with ``PSLVERR``.
+     - ``core_reset``: ``rst_ni`` pulses of 5, 20 and 40 ns across a START.
+   * - R6
+     - high
+     - After a redundancy job, a performance job on the resident weights makes
+       half 1 compute with half 0's weights; the reverse gives false mismatch
+       pulses.
+     - The voted stream state records the mode of the resident weights, and a
+       START in the other mode without a reload is refused with
+       ``STATUS.ERR_MODE`` before anything issues.
+     - ``mode_refusal``: job pairs in both orders without a reload.
+   * - R7
+     - high
+     - ``rst_ni`` falling 1 ns before an edge clears an asynchronously reset
+       request register inside the same-cycle grant window.
+     - The L1 output registers have no asynchronous reset and are cleared at the
+       edge, so a request presented when ``rst_ni`` falls completes at that edge.
+     - ``core_reset``: ``rst_ni`` at several points within a cycle during a
+       write burst.
+   * - R8
+     - high
+     - Full scan stitches the reset synchronizers into the chains, and the first
+       0 that reaches the output stage clears every flop.
+     - Under ``test_mode_i`` the synchronizer wrappers pass the resets straight
+       through.
+     - Scan shift simulation through every chain (not written yet).
+   * - R9
+     - high
+     - Two stacked banks with the 1024x16 above each 512x64 pair leave about
+       300 um of a 2,300 um column for all logic bands.
+     - The 1024x16 stands beside its pair; the column is about 1.15 mm and the
+       die about 3.4 x 2.4 mm.
+     - First top floorplan to global placement and global route.
+   * - R10
+     - medium
+     - The APB's 83 nets need 87 to 99% of the usable east-west tracks of a
+       30 um channel.
+     - Inputs through the channel between partitions 0 and 1, outputs through
+       the strip between partition 0 and the north edge.
+     - Global route of the first top placement with channel overflow reported.
+   * - R11
+     - high
+     - Two 512x64 side by side do not fit a 1.1 mm partition, so one would be
+       rotated and its Metal4 supply pins would get no via from Metal5 straps.
+     - No SRAM is rotated; the weight buffer is a strip along the north edge.
+     - ``check_power_grid`` on each supply net of the partition floorplan, and the
+       floorplan check of macro orientation in CI.
+   * - S1
+     - medium
+     - The bench can't see the issue cycles inside the engine, so it can't
+       measure the throughput figure that R2 defines.
+     - ``PERF_CYCLES`` counts from the first issue to the last, and the bench
+       reads it over APB.
+     - ``perf_workload`` and ``redundant_workload``.
+   * - S2
+     - high
+     - A withheld grant leaves a committed tile's words in the write buffer when
+       the next tile commits, and a third tile would overflow it.
+     - The write buffer holds 16 words (two tiles) and a tile starts only when
+       every word of the tile before the previous one has been granted.
+     - ``grants`` in both modes; the pipeline protocol model.
+   * - S3
+     - medium
+     - Performance mode with an odd ``OUT_GROUPS`` leaves half 1 without a
+       group in the last group pair.
+     - ``ERR_CFG`` refuses it.
+     - ``registers``.
+   * - S4
+     - medium
+     - At a halt, half 1 loses the issue of cycle M while half 0 has taken it,
+       and the bank reads of cycles M and M+1 still reach the operand registers.
+     - No fix needed: every such write lands before the replayed tile's first
+       operand write (cycle M+5), and the replayed tile's first MAC reloads the
+       accumulators. The registered halt clears the tokens in flight.
+     - ``replay``.
+   * - S5
+     - low
+     - The partition reports no saturation, so the top sees only drained values.
+     - ``STATUS.SAT`` is defined as a requantized value equal to +-(2^23 - 1), so
+       an exact sum of that value also sets it.
+     - ``saturation``.
+   * - S6
+     - medium
+     - A request register without a reset, cleared at the edge, can capture a
+       reset that falls within its setup window one cycle late.
+     - Address, direction and data hold while ``l1_req_o`` falls, so the L1 sees
+       one consistent request in either case.
+     - ``core_reset`` (within-cycle points away from the setup window only).
+   * - S7
+     - medium
+     - The Hsiao matrix was not fixed, so the encoder, decoders, model and L1
+       images could disagree.
+     - The specification fixes the columns.
+     - ``ecc``.
