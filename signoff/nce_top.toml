@@ -1,0 +1,33 @@
+include = "signoff/nce_top.limits.toml"
+design = "designs/nce_top.json"
+
+[files]
+synth = "build/nce_top/1_synth.v"
+odb = "build/nce_top/final.odb"
+gds = "build/nce_top/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
+
+[[macro]]
+name = "nce_part"
+lef = "build/nce_part/views/nce_part.lef"
+gds = "build/nce_part/final.gds"
+lib = { slow = "build/nce_part/views/nce_part_slow.lib", typical = "build/nce_part/views/nce_part_typ.lib", fast = "build/nce_part/views/nce_part_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nce_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nce_top.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en_i = 0, test_mode_i = 0 }
+ports = ["scan_in_i*", "scan_out_o*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after placement"
