@@ -67,39 +67,60 @@ module nce_part_ctrl
   end
 
   // READ TOKENS
+  // Every read that passed the issue register is decoded and reports its
+  // error event, an abandoned one too.
   logic                 capture_valid_q;
   logic                 decode_valid_q;
-  logic                 copy_q;
   logic [ROW_WIDTH-1:0] capture_row_q;
   logic [ROW_WIDTH-1:0] decode_row_q;
-  logic                 capture_first_q;
-  logic                 decode_first_q;
-  logic                 copy_first_q;
-  logic                 capture_last_q;
-  logic                 decode_last_q;
-  logic                 copy_last_q;
 
-  // The registered halt clears every token of the abandoned tile, so nothing
-  // of it acts from the cycle of the replay's first issue on. The capture
-  // token needs no clear, since halt_i has already stopped its issue.
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
       capture_valid_q <= 1'b0;
       decode_valid_q <= 1'b0;
-      copy_q <= 1'b0;
     end else begin
       capture_valid_q <= issue_valid_q;
-      decode_valid_q <= capture_valid_q & ~halt_q;
-      copy_q <= decode_valid_q & (decode_row_q == LAST_ROW) & ~halt_q;
+      decode_valid_q <= capture_valid_q;
     end
   end
 
-  // Attributes are read only with their token.
+  // Rows are read only with their token.
   always_ff @(posedge clk_i) begin
     capture_row_q <= issue_row_q;
+    decode_row_q <= capture_row_q;
+  end
+
+  // STEP TOKENS
+  // The last row of a step carries the copy token. The registered halt clears
+  // it and every later token of the abandoned tile, so that nothing of that
+  // tile acts from the cycle of the replay's first issue on. halt_i has
+  // already stopped the issue in its own cycle.
+  logic capture_copy_q;
+  logic decode_copy_q;
+  logic copy_q;
+  logic capture_first_q;
+  logic decode_first_q;
+  logic copy_first_q;
+  logic capture_last_q;
+  logic decode_last_q;
+  logic copy_last_q;
+
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      capture_copy_q <= 1'b0;
+      decode_copy_q <= 1'b0;
+      copy_q <= 1'b0;
+    end else begin
+      capture_copy_q <= issue_valid_q & (issue_row_q == LAST_ROW);
+      decode_copy_q <= capture_copy_q & ~halt_q;
+      copy_q <= decode_copy_q & ~halt_q;
+    end
+  end
+
+  // Step attributes are read only with their token.
+  always_ff @(posedge clk_i) begin
     capture_first_q <= issue_first_q;
     capture_last_q <= issue_last_q;
-    decode_row_q <= capture_row_q;
     decode_first_q <= capture_first_q;
     decode_last_q <= capture_last_q;
     copy_first_q <= decode_first_q;
@@ -139,7 +160,7 @@ module nce_part_ctrl
     end
   end
 
-  // Step attributes are read only with the multiply token.
+  // Held for the eight MACs of the step.
   always_ff @(posedge clk_i) begin
     if (copy_q) begin
       step_first_q <= copy_first_q;
