@@ -1,0 +1,126 @@
+// Drain registers and buffer of the four partitions, partner comparison, mismatch register and commit.
+module nce_cmp
+  import nce_pkg::*;
+(
+  input  logic                   clk_i,
+  input  logic                   rst_ni,
+  input  logic                   test_clock_enable_i,
+
+  // DRAIN PORTS OF THE PARTITIONS
+  input  logic [3:0]             drn_valid_i,
+  input  logic [DRAIN_WIDTH-1:0] drn_data_i [4],
+
+  // JOB
+  input  logic                   redundancy_i,
+  input  logic                   run_i,
+
+  // DIAGNOSTICS
+  input  logic [6:0]             diag_bit_i,
+  input  logic [1:0]             diag_part_i,
+  input  logic                   diag_arm_i,
+  input  logic                   diag_persist_i,
+  output logic                   diag_used_o,
+
+  // DRAIN BUFFER OUTPUTS, oldest beat first
+  input  logic [3:0]             consume_i,
+  output logic [DRAIN_WIDTH-1:0] head_o [4],
+
+  // VERDICT
+  output logic                   mismatch_o,
+  output logic                   commit_o
+);
+
+  localparam int BEATS = 4;
+
+  // DIAGNOSTIC FLIP
+  logic [DRAIN_WIDTH-1:0] flip;
+  logic [3:0]             valid_q;
+  logic [3:0]             first_beat;
+
+  assign flip = (diag_bit_i < 7'(DRAIN_WIDTH)) ? (DRAIN_WIDTH'(1) << diag_bit_i) : '0;
+  assign first_beat = drn_valid_i & ~valid_q;
+  assign diag_used_o = diag_arm_i & first_beat[diag_part_i];
+
+  // DRAIN REGISTERS AND BUFFER
+  logic [DRAIN_WIDTH-1:0] drain [4];
+  logic [DRAIN_WIDTH-1:0] newest [4];        // the beat that entered the buffer last
+
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      valid_q <= '0;
+    end else begin
+      valid_q <= drn_valid_i;
+    end
+  end
+
+  for (genvar part = 0; part < 4; part++) begin : gen_part
+    logic                   drain_clock;
+    logic                   buffer_clock;
+    logic                   flip_here;
+    logic [DRAIN_WIDTH-1:0] drain_q;
+    logic [DRAIN_WIDTH-1:0] buffer_q [BEATS];
+
+    assign flip_here = (diag_arm_i | diag_persist_i) & first_beat[part] & (diag_part_i == part);
+
+    nce_clock_gate u_drain_gate (
+      .clk_i         (clk_i),
+      .enable_i      (drn_valid_i[part]),
+      .test_enable_i (test_clock_enable_i),
+      .clk_o         (drain_clock)
+    );
+
+    always_ff @(posedge drain_clock) begin
+      drain_q <= flip_here ? (drn_data_i[part] ^ flip) : drn_data_i[part];
+    end
+
+    // Each beat shifts in behind the previous one, and the requantizer
+    // shifts them out again, so the oldest beat always sits at the head.
+    nce_clock_gate u_buffer_gate (
+      .clk_i         (clk_i),
+      .enable_i      (valid_q[part] | consume_i[part]),
+      .test_enable_i (test_clock_enable_i),
+      .clk_o         (buffer_clock)
+    );
+
+    always_ff @(posedge buffer_clock) begin
+      buffer_q[0] <= drain_q;
+      for (int beat = 1; beat < BEATS; beat++) begin
+        buffer_q[beat] <= buffer_q[beat-1];
+      end
+    end
+
+    assign drain[part] = drain_q;
+    assign newest[part] = buffer_q[0];
+    assign head_o[part] = buffer_q[BEATS-1];
+  end
+
+  // PARTNER COMPARISON
+  // Partition p's beat has moved one place into the buffer when partition
+  // p+2 shows the same beat in its drain register.
+  logic compare;
+  logic differ;
+  logic failed_q;
+  logic mismatch_q;
+  logic commit_q;
+
+  assign compare = valid_q[2];
+  assign differ = redundancy_i
+                & ((newest[0] != drain[2]) | (newest[1] != drain[3]));
+
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      failed_q <= 1'b0;
+      mismatch_q <= 1'b0;
+      commit_q <= 1'b0;
+    end else begin
+      failed_q <= compare & (failed_q | differ);
+      mismatch_q <= run_i & compare & differ & ~failed_q;
+      commit_q <= run_i & compare & ~drn_valid_i[2] & ~failed_q & ~differ;
+    end
+  end
+
+  // A stop in the commit cycle takes the commit back.
+  assign mismatch_o = mismatch_q;
+  assign commit_o = commit_q & run_i;
+
+endmodule

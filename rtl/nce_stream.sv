@@ -1,0 +1,365 @@
+// Job sequencer, L1 loader and result writer, one of three copies that each step from the voted state.
+module nce_stream
+  import nce_pkg::*;
+#(
+  parameter int STATE_WIDTH = 188
+) (
+  input  logic                   clk_i,
+  input  logic                   rst_ni,
+  input  logic [STATE_WIDTH-1:0] state_i,                  // voted state of the three copies
+  output logic [STATE_WIDTH-1:0] state_o,
+
+  // DESCRIPTOR
+  input  logic                   start_i,
+  input  logic                   redundancy_i,
+  input  logic                   reload_i,
+  input  logic [31:3]            waddr_i,
+  input  logic [31:3]            iaddr_i,
+  input  logic [31:3]            oaddr_i,
+  input  logic [7:0]             out_group_last_i,         // OUT_GROUPS - 1
+  input  logic [9:0]             block_last_i,             // 36 * IN_GROUPS - 1
+  input  logic [9:0]             row_words_i,              // IN_W * IN_GROUPS
+  input  logic [9:0]             fill_last_i,              // 3 * IN_W * IN_GROUPS - 1
+  input  logic [7:0]             row_last_i,
+  input  logic [7:0]             pair_last_i,
+  input  logic [5:0]             pixel_group_last_i,
+  input  logic [7:0]             out_groups_i,
+  input  logic [9:0]             out_groups_3_i,           // 3 * OUT_GROUPS
+  input  logic [15:0]            row_back_i,               // (OUT_W - 1) * OUT_GROUPS
+
+  // L1
+  input  logic                   gnt_i,
+  input  logic                   write_ready_i,            // the write buffer holds a word
+  input  logic                   fill_done_i,
+  input  logic                   fill_done_bank_i,
+  input  logic                   weights_done_i,
+
+  // DRAIN AND ERRORS
+  input  logic                   commit_i,
+  input  logic                   mismatch_i,
+  input  logic                   ue_i,
+  input  logic                   drain_row_end_i,
+  input  logic                   drain_bank_i,
+
+  // REQUEST CANDIDATE
+  output logic                   request_valid_o,
+  output logic                   request_write_o,
+  output logic [31:3]            request_address_o,
+  output logic                   request_fill_o,
+  output logic                   request_last_o,
+  output logic                   request_bank_o,
+  output logic [3:0]             request_parts_o,
+  output logic [9:0]             request_local_o,
+
+  // STATUS
+  output logic                   busy_o,
+  output logic                   wvalid_o,
+  output logic                   wmode_o,
+  output logic                   done_o,
+  output logic                   err_ue_o,
+  output logic                   err_replay_o,
+  output logic                   run_o,
+  output logic [1:0]             bank_complete_o,
+  output logic [1:0]             unwritten_o
+);
+
+  // STATE
+  typedef enum logic [1:0] {
+    LOAD_NONE,
+    LOAD_WEIGHTS,
+    LOAD_FILL
+  } load_t;
+
+  typedef struct packed {
+    logic        busy;
+    logic        stopping;
+    logic        stop_replay;           // the stop came from the replay limit
+    logic        weights_valid;
+    logic        weights_mode;
+    logic        weights_written;       // the last weight word is at the partitions
+    load_t       load;
+    logic [28:0] read_address;
+    logic [9:0]  local_address;         // partition or bank address of the next read
+    logic [9:0]  block_count;
+    logic        block_odd;             // q of the weight block
+    logic [7:0]  block_group;           // k of the weight block
+    logic [9:0]  block_base;
+    logic [7:0]  fill_row;
+    logic        fill_started;
+    logic [28:0] fill_base;
+    logic [1:0]  bank_owned;
+    logic [1:0]  bank_complete;
+    logic        presented;             // a request is on the port
+    logic        presented_write;
+    logic        presented_tile_end;
+    logic        presented_job_end;
+    logic [28:0] pixel_address;         // output word of group 0 of the next pixel
+    logic [7:0]  group_offset;
+    logic [2:0]  word;
+    logic [5:0]  write_pixel_group;
+    logic [7:0]  write_pair;
+    logic [7:0]  write_row;
+    logic [1:0]  unwritten;             // committed tiles with words not yet granted
+    logic [1:0]  replays;
+  } state_t;
+
+  state_t voted;
+  state_t current;
+  state_t state_q;
+
+  assign voted = state_i;
+
+  // START
+  // The start pulse acts on the state of its own cycle, so that the first
+  // read is chosen at its end.
+  always_comb begin
+    current = voted;
+    if (start_i) begin
+      current.busy = 1'b1;
+      current.stopping = 1'b0;
+      current.stop_replay = 1'b0;
+      current.load = reload_i ? LOAD_WEIGHTS : LOAD_FILL;
+      current.read_address = reload_i ? waddr_i : iaddr_i;
+      current.local_address = '0;
+      current.block_count = '0;
+      current.block_odd = 1'b0;
+      current.block_group = '0;
+      current.block_base = '0;
+      current.fill_row = '0;
+      current.fill_started = 1'b0;
+      current.fill_base = iaddr_i;
+      current.bank_owned = '0;
+      current.bank_complete = '0;
+      current.presented = 1'b0;
+      current.presented_write = 1'b0;
+      current.presented_tile_end = 1'b0;
+      current.presented_job_end = 1'b0;
+      current.pixel_address = oaddr_i;
+      current.group_offset = '0;
+      current.word = '0;
+      current.write_pixel_group = '0;
+      current.write_pair = '0;
+      current.write_row = '0;
+      current.unwritten = '0;
+      current.replays = '0;
+      if (reload_i) begin
+        current.weights_valid = 1'b0;
+      end
+    end
+  end
+
+  // STOP
+  logic stop_now;
+  logic halted;
+  logic granted;
+  logic stop_end;
+  logic stop_cause_replay;
+
+  assign stop_now = current.busy
+                  & ~current.stopping
+                  & (ue_i | (mismatch_i & (current.replays == 2'(REPLAY_LIMIT - 1))));
+  assign halted = current.stopping | stop_now;
+  assign granted = current.presented & gnt_i;
+  assign stop_end = halted & ~current.presented;
+  assign stop_cause_replay = current.stopping ? current.stop_replay : ~ue_i;
+
+  // WRITER
+  logic        tile_end;
+  logic        job_end;
+  logic        second_half;
+  logic [28:0] write_address;
+
+  assign tile_end = current.word == (redundancy_i ? 3'd3 : 3'd7);
+  assign job_end = tile_end
+                 & (current.write_pixel_group == pixel_group_last_i)
+                 & (current.write_pair == pair_last_i)
+                 & (current.write_row == row_last_i);
+  assign second_half = ~redundancy_i & current.word[2];
+  assign write_address = current.pixel_address + 29'(current.group_offset) + 29'(second_half);
+
+  state_t written;
+
+  always_comb begin
+    written = current;
+    written.word = current.word + 3'd1;
+    if (current.word[1:0] != 2'd3) begin
+      written.pixel_address = current.pixel_address + 29'(out_groups_i);
+    end else if (!tile_end) begin
+      written.pixel_address = current.pixel_address - 29'(out_groups_3_i);
+    end else begin
+      written.word = '0;
+      if (current.write_pixel_group != pixel_group_last_i) begin
+        written.write_pixel_group = current.write_pixel_group + 6'd1;
+        written.pixel_address = current.pixel_address + 29'(out_groups_i);
+      end else begin
+        written.write_pixel_group = '0;
+        if (current.write_pair != pair_last_i) begin
+          written.write_pair = current.write_pair + 8'd1;
+          written.group_offset = current.group_offset + (redundancy_i ? 8'd1 : 8'd2);
+          written.pixel_address = current.pixel_address - 29'(row_back_i);
+        end else begin
+          written.write_pair = '0;
+          written.group_offset = '0;
+          written.write_row = current.write_row + 8'd1;
+          written.pixel_address = current.pixel_address + 29'(out_groups_i);
+        end
+      end
+    end
+  end
+
+  // LOADER
+  logic fill_bank;
+  logic fill_may_run;
+  logic read_ready;
+  logic weights_last;
+  logic fill_last;
+
+  assign fill_bank = current.fill_row[0];
+  assign fill_may_run = current.fill_started | ~current.bank_owned[fill_bank];
+  assign read_ready = (current.load == LOAD_WEIGHTS) | ((current.load == LOAD_FILL) & fill_may_run);
+  assign weights_last = (current.block_group == out_group_last_i)
+                      & current.block_odd
+                      & (current.block_count == block_last_i);
+  assign fill_last = current.local_address == fill_last_i;
+
+  state_t loaded;
+
+  always_comb begin
+    loaded = current;
+    loaded.read_address = current.read_address + 29'd1;
+    loaded.local_address = current.local_address + 10'd1;
+    if (current.load == LOAD_WEIGHTS) begin
+      // Each block of 36 * IN_GROUPS words goes to the even and then to the
+      // odd partition at the same addresses.
+      if (current.block_count != block_last_i) begin
+        loaded.block_count = current.block_count + 10'd1;
+      end else begin
+        loaded.block_count = '0;
+        loaded.block_odd = ~current.block_odd;
+        if (!current.block_odd) begin
+          loaded.local_address = current.block_base;
+        end else begin
+          loaded.block_group = current.block_group + 8'd1;
+          if (redundancy_i || current.block_group[0]) begin
+            loaded.block_base = current.local_address + 10'd1;
+          end else begin
+            loaded.local_address = current.block_base;
+          end
+        end
+      end
+      if (weights_last) begin
+        loaded.load = LOAD_FILL;
+        loaded.read_address = current.fill_base;
+        loaded.local_address = '0;
+      end
+    end else begin
+      loaded.fill_started = 1'b1;
+      loaded.bank_owned[fill_bank] = 1'b1;
+      if (fill_last) begin
+        loaded.fill_started = 1'b0;
+        loaded.local_address = '0;
+        if (current.fill_row == row_last_i) begin
+          loaded.load = LOAD_NONE;
+        end else begin
+          loaded.fill_row = current.fill_row + 8'd1;
+          loaded.fill_base = current.fill_base + 29'(row_words_i);
+          loaded.read_address = current.fill_base + 29'(row_words_i);
+        end
+      end
+    end
+  end
+
+  // REQUEST CHOICE
+  logic request_valid;
+
+  assign request_valid = current.busy & ~halted & (write_ready_i | read_ready);
+
+  assign request_valid_o = request_valid;
+  assign request_write_o = write_ready_i;
+  assign request_address_o = write_ready_i ? write_address : current.read_address;
+  assign request_fill_o = current.load == LOAD_FILL;
+  assign request_last_o = (current.load == LOAD_FILL) ? fill_last : weights_last;
+  assign request_bank_o = fill_bank;
+  assign request_parts_o = redundancy_i ? (current.block_odd ? 4'b1010 : 4'b0101)
+                                        : 4'(1 << {current.block_group[0], current.block_odd});
+  assign request_local_o = current.local_address;
+
+  // NEXT STATE
+  logic done;
+  state_t next;
+
+  assign done = granted & current.presented_write & current.presented_job_end & ~halted;
+
+  always_comb begin
+    next = current;
+
+    // A request is chosen whenever the port is free or its request is granted.
+    if (!current.presented || gnt_i) begin
+      next = request_valid ? (write_ready_i ? written : loaded) : current;
+      next.presented = request_valid;
+      next.presented_write = write_ready_i;
+      next.presented_tile_end = tile_end;
+      next.presented_job_end = job_end;
+    end
+
+    // Committed tiles in, fully granted tiles out
+    if (commit_i && !(granted && current.presented_write && current.presented_tile_end)) begin
+      next.unwritten = current.unwritten + 2'd1;
+    end else if (!commit_i && granted && current.presented_write && current.presented_tile_end) begin
+      next.unwritten = current.unwritten - 2'd1;
+    end
+
+    // A bank is released after the last tile of the row that read it
+    if (commit_i) begin
+      next.replays = '0;
+      if (drain_row_end_i) begin
+        next.bank_owned[drain_bank_i] = 1'b0;
+        next.bank_complete[drain_bank_i] = 1'b0;
+      end
+    end else if (mismatch_i) begin
+      next.replays = current.replays + 2'd1;
+    end
+
+    if (fill_done_i) begin
+      next.bank_complete[fill_done_bank_i] = 1'b1;
+    end
+
+    // WVALID follows the write of the last weight word by one cycle
+    next.weights_written = weights_done_i;
+    if (current.weights_written) begin
+      next.weights_valid = 1'b1;
+      next.weights_mode = redundancy_i;
+    end
+
+    if (stop_now) begin
+      next.stopping = 1'b1;
+      next.stop_replay = ~ue_i;
+    end
+    if (stop_end || done) begin
+      next.busy = 1'b0;
+      next.stopping = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      state_q <= '0;
+    end else begin
+      state_q <= next;
+    end
+  end
+
+  assign state_o = state_q;
+
+  // STATUS
+  assign busy_o = voted.busy;
+  assign wvalid_o = voted.weights_valid;
+  assign wmode_o = voted.weights_mode;
+  assign done_o = done;
+  assign err_ue_o = stop_end & ~stop_cause_replay;
+  assign err_replay_o = stop_end & stop_cause_replay;
+  assign run_o = current.busy & ~halted;
+  assign bank_complete_o = voted.bank_complete;
+  assign unwritten_o = voted.unwritten;
+
+endmodule
