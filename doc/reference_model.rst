@@ -1,0 +1,256 @@
+Reference model
+===============
+
+The reference model is a cycle-accurate model of ``nce_top`` at its ports,
+written in Python from the specification and the interface specification only.
+It produces, for every bench run, the stimulus, the L1 image, the grant pattern
+and the expected port trace that the testbench checks cycle by cycle.
+
+- ``model/nce_model.py`` holds the engine (``Engine``: core domain, register
+  handshake and APB slave) and the bench's environment (``Simulation``: clocks,
+  L1 memory, grant pattern, APB master and reset inputs).
+- ``model/hsiao.py`` holds the Hsiao (72,64) code with the columns of the
+  specification's data layout.
+- ``model/gen_cases.py`` writes ``tests/cases/NAME/`` for the twelve runs.
+  ``--check`` regenerates them into a scratch folder and fails on any
+  difference from the committed files.
+- ``model/tests/`` holds the model's own tests (``python3 -m pytest model/tests``).
+
+Structure
+---------
+
+Every state element of the engine changes only at a clock edge or at the
+assertion of its reset. At the edge that ends core cycle k, the model computes
+the next state from the values visible in cycle k, in the way a register
+transfer description would. Effects that the specification places several
+cycles later are scheduled for the cycle in which they become visible. Tiles
+are computed when their last issue leaves the address generator, from the
+decoded buffer contents, with saturation in step order and byte order.
+
+The bench side follows the contract between the model and the testbench. Inputs
+change 1 ns after the edge that starts a cycle, outputs are sampled 1 ns before
+the edge that ends it, the grant is ``l1_req_o & allow[k]``, and a transfer whose
+cycle sees ``presetn_i`` low at its sample point is dropped unchecked. A reset
+that falls between an edge and the sample point clears the fault and interrupt
+outputs for that cycle, since they have an asynchronous reset, while the L1
+outputs keep their values until the edge.
+
+The cases are built online. A script drives the model one transfer at a time,
+and the model supplies each transfer's completion cycle, ``PSLVERR`` and read
+data. The script then checks them against what the case intends (for example a
+``PERF_CYCLES`` of 9,216), and checks every finished job's L1 results against a
+direct convolution. Every APB record carries its actual setup cycle, so the
+bench and the model start each transfer in the same cycle.
+
+The time base is fixed at T = 9.71 ns. The reset times are absolute picoseconds,
+so a bench run with another ``+period_ns`` needs cases generated for that
+period.
+
+Latencies
+---------
+
+Every latency sits in one block of named constants at the top of
+``model/nce_model.py``. The table gives the values, in core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Value
+     - Meaning
+   * - ``START_SEEN``
+     - 1
+     - the stream controller sees an accepted START in a+1, first request in a+2
+   * - ``START_BUSY``
+     - 2
+     - ``BUSY`` set, ``WVALID`` and ``PERF_CYCLES`` cleared, visible from a+2
+   * - ``START_REFUSED``
+     - 1
+     - ``ERR_CFG`` or ``ERR_MODE`` visible from a+1
+   * - ``REGISTER_WRITE``
+     - 1
+     - a written register shows its value from a+1
+   * - ``FILL_COMPLETE``
+     - 3
+     - bank complete from c+3 after the grant of its last read
+   * - ``WEIGHTS_VALID``
+     - 4
+     - ``WVALID`` and ``WMODE`` from c+4 after the grant of the last weight read
+   * - ``TILE_CHECK``
+     - 1
+     - stall rules read in L+1, so an unstalled tile starts in L+2
+   * - ``HALF1_DELAY``
+     - 1
+     - half 1 receives every issue one cycle after half 0
+   * - ``DIAG_SAMPLE``
+     - 15
+     - beat 0 of half h registered, and ``DIAG`` applied, at the end of L+15+h
+   * - ``MISMATCH_BEAT0``
+     - 18
+     - mismatch register in M = L+18+j for beat j
+   * - ``COMMIT``
+     - 21
+     - commit in C = L+21
+   * - ``WORD_ENTRY``, ``ENTRY_CYCLES``
+     - 3, 2
+     - word m enters the write buffer in C+2m+3
+   * - ``SAT_VISIBLE``
+     - 3
+     - ``STATUS.SAT`` from C+2m+3 for a saturated value in word m
+   * - ``BANK_RELEASE``
+     - 1
+     - bank released in C+1
+   * - ``REPLAY_START``
+     - 2
+     - replayed tile's first issue in M+2
+   * - ``HALT_CYCLES``
+     - 1
+     - ``halt_i`` high in M only
+   * - ``ACT_EVENT``
+     - 4
+     - bank read in n, merged event register in n+4
+   * - ``WEIGHT_EVENT``
+     - 5
+     - weight read at the partition pins in n, merged event register in n+5
+   * - ``FAULT_PULSE``, ``MISMATCH_PULSE``, ``IRQ_DELAY``
+     - 1
+     - one register between the source and ``fault_*_o`` or ``irq_o``
+   * - ``GRANTED_VISIBLE``
+     - 1
+     - a written word counts as granted from the cycle after its grant
+   * - ``JOB_END``, ``STOP_END``
+     - 1
+     - ``BUSY`` low with ``DONE`` or the error bit from the cycle after the last
+       grant, or after the first quiet cycle from the stop
+
+Both synchronizers of the handshake and both reset synchronizers have two
+stages, as the specification gives them, and are modelled flop by flop.
+
+Readings of open points
+-----------------------
+
+Where the specification leaves a port-visible detail open, we took the simplest
+reading below. Each is a named constant or one place in the code.
+
+- ``PERF_CYCLES`` counts from the first issue of half 0 to the last issue of
+  half 1, inclusive. The last issue of half 0 comes one cycle earlier, and only
+  the half-1 reading gives the specification's 9,216 and 18,432 cycles.
+- ``l1_wdata_o`` keeps the last write data while a read is presented
+  (``WDATA_ON_READ_HOLDS``).
+- A write to ``PERF_CYCLES`` or ``ID`` completes without ``PSLVERR`` and has no
+  effect (``READ_ONLY_WRITE_ERROR``). A ``CMD`` write with bit 0 clear does
+  nothing, also while busy.
+- When a descriptor is refused for both reasons, only ``ERR_CFG`` is set.
+- ``DIAG.BIT`` from 96 to 127 flips nothing, but ``ARM`` is still used up. A
+  ``DIAG`` write in the cycle in which ``ARM`` is used wins over the clear.
+- The core's request synchronizer has no reset, so it follows the request
+  through a core reset. The edge detector alone, reset to "was high", decides
+  the error answer. A synchronizer that reset to 0 would see a false rising edge
+  after the reset.
+- The APB side's view of the core reset is cleared only by the core reset, not
+  by ``presetn_i``. Its held address, direction and write data have no reset, so
+  a request still seen by the core after an APB reset carries the cut transfer.
+- The APB side checks its view of the core reset only in the first access cycle,
+  as written. A transfer that waits for the idle handshake and raises its
+  request after a short core reset is therefore carried normally. A START in
+  that position is applied to the reset-value descriptor and is refused with
+  ``ERR_CFG``, without ``PSLVERR`` and without an L1 request (run
+  ``core_reset``).
+- The halt is high in cycle M only. It drops the weight reads of the issues at
+  the partition pins in M (half 0's issue of M and half 1's of M-1). Half 1's
+  copy of the issue of M still reads its weights in M+1, so its decode events
+  count. No run has a corrected error in that window.
+- After a stop, drains still load and ``DIAG`` still applies, but the comparator
+  and the commit are off. The requantizer finishes a tile committed before the
+  stop, so ``SAT`` can still rise, while its words are dropped.
+- ``STATUS.SAT`` rises with the write-buffer entry of the word that holds the
+  saturated value.
+- A register read returns the value visible in the access cycle.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+     - Core cycles
+   * - ``perf_workload``
+     - 16 in, 16 out, 8 x 32 outputs, performance mode with reload,
+       ``PERF_CYCLES`` 9,216, figure 16.00, interrupt and W1C
+     - 9,979
+   * - ``redundant_workload``
+     - the same layer in redundancy mode, ``PERF_CYCLES`` 18,432, figure 8.00
+     - 19,186
+   * - ``ecc``
+     - single-bit errors in three weight and two input words (data and check
+       bits) corrected and counted in both modes, then a double-bit input error
+       that stops a job with ``ERR_UE`` after two committed tiles, counters
+       read and cleared
+     - 2,597
+   * - ``replay``
+     - ``DIAG`` flips in tile 0, in the last tile of bank 0's first row (tile 3)
+       and in the last tile of the job, timed from the model's schedule; exact
+       results and ``MISMATCH_COUNT`` 3
+     - 1,629
+   * - ``replay_limit``
+     - ``DIAG.PERSIST`` stops a job with ``ERR_REPLAY`` after three mismatches,
+       then the same job runs clean without reload
+     - 944
+   * - ``saturation``
+     - 56 and 64 input channels with operands +127 and -128 in all four sign
+       pairs; 8,257,536 exact, saturation both ways, ``SAT`` read
+     - 5,697
+   * - ``step_index``
+     - weights 1 and activation bytes equal to the step index of the first
+       tile's column 0, (3y + x) * ``IN_GROUPS`` + g, in both modes and with 1
+       and 2 input groups
+     - 2,242
+   * - ``mode_refusal``
+     - ``ERR_MODE`` with no resident weights and for both mode changes, no
+       request and no fault pulse; START, ``CTRL``, ``DIMS`` and ``OADDR``
+       writes while busy refused with ``PSLVERR``
+     - 1,562
+   * - ``core_reset``
+     - ``rst_ni`` pulses of 5, 20 and 40 ns at seven points of a START
+       handshake, resets at five points within a cycle that presents a write,
+       accesses one cycle before and in the first cycle after the reset view
+       clears, a request already high when the reset ends, then a clean job
+     - 4,564
+   * - ``apb_reset``
+     - ``presetn_i`` pulses during a job: a write cut before its request rises
+       (no effect), a write cut after the core performed it (one effect), and
+       a reset between transfers, each followed by an access in the first cycle
+       after it; the job ends normally
+     - 1,006
+   * - ``grants``
+     - a fixed-seed grant pattern with dense, blocked and sparse stretches that
+       stalls tiles on the bank and on the write buffer in each mode
+     - 3,215
+   * - ``registers``
+     - reset values, every register written and read back with reserved bits,
+       address bits 1:0 ignored, five unmapped addresses, ``ERR_CFG`` for each
+       of nine refused descriptors, odd ``OUT_GROUPS`` accepted in redundancy
+       mode, a counter clear and a ``STATUS`` W1C each in the cycle of the event
+       that sets them
+     - 3,143
+
+The twelve runs total 55,764 core cycles.
+
+Limits
+------
+
+- The model has not yet been run against the RTL, so the readings above are
+  not yet confirmed by the design.
+- The cases hold for T = 9.71 ns only.
+- Every reset change keeps at least 200 ps from each clock edge, sample point
+  and drive point, so no case depends on the order of simultaneous events in
+  the simulator.
+- The ``DIAG`` writes of ``replay`` and the two meeting cases of ``registers``
+  are timed from the model's own schedule. A design whose schedule differs
+  fails these runs rather than testing something else, since the bench also
+  checks every cycle of the trace.
+- The model computes a tile's sums in one step at its last issue, so a fault in
+  the operand registers shows only in the drained results, as it does at the
+  ports.
