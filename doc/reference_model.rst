@@ -14,7 +14,8 @@ and the expected port trace that the testbench checks cycle by cycle.
 - ``model/gen_cases.py`` writes ``tests/cases/NAME/`` for the twelve runs.
   ``--check`` regenerates them into a scratch folder and fails on any
   difference from the committed files.
-- ``model/tests/`` holds the model's own tests (``python3 -m pytest model/tests``).
+- ``model/tests/`` holds the model's own tests
+  (``python3 -m pytest -p no:cacheprovider model/tests``).
 
 Structure
 ---------
@@ -241,8 +242,13 @@ The twelve runs total 55,764 core cycles.
 Limits
 ------
 
-- The model has not yet been run against the RTL, so the readings above are
-  not yet confirmed by the design.
+- The twelve runs were simulated once against the RTL in Verilator, in about
+  1 s together. Nine pass. ``perf_workload`` and ``redundant_workload`` differ
+  only in ``PERF_CYCLES`` (the design reads 9,215 and 18,431, the count to the
+  last issue of half 0). ``core_reset`` differs in the completion cycles of
+  transfers that meet a core reset, where the design ends a waiting transfer
+  with ``PSLVERR`` as soon as its view of the core reset asserts. Both points
+  are open between the specification's text and the design.
 - The cases hold for T = 9.71 ns only.
 - Every reset change keeps at least 200 ps from each clock edge, sample point
   and drive point, so no case depends on the order of simultaneous events in

@@ -131,7 +131,6 @@ class Case:
         self.records = []
         self.not_before = 0
         self.last_read = None
-        self.jobs = []
 
     def place(self, words):
         for address, codeword in words.items():
@@ -163,8 +162,7 @@ class Case:
         self.reset_level("apb", release, 1)
         return release
 
-    def transfer(self, write, address, data=0, when=None, error=False, expect=None, mask=0xFFFFFFFF,
-                 cut=False):
+    def transfer(self, write, address, data=0, when=None, error=False, expect=None, cut=False):
         if when is None:
             when = self.not_before
         transfer = self.sim.add_transfer(write, address, data, when)
@@ -179,7 +177,7 @@ class Case:
             if error is not None and transfer.pslverr != int(error):
                 raise nce.ModelError("%s: transfer to 0x%x in APB cycle %d gave pslverr %d"
                                      % (self.name, address, transfer.start, transfer.pslverr))
-            if expect is not None and (transfer.prdata & mask) != (expect & mask):
+            if expect is not None and transfer.prdata != expect:
                 raise nce.ModelError("%s: read of 0x%x gave 0x%x, the case expects 0x%x"
                                      % (self.name, address, transfer.prdata, expect))
             flags = FLAG_CYCLE | (FLAG_PSLVERR if transfer.pslverr else 0)
@@ -225,13 +223,12 @@ class Case:
         self.not_before = self.sim.apb_cycle + 1
         return self.sim.core_cycle
 
-    def run_job(self, ctrl, layer, waddr, iaddr, oaddr, quant_value, check=True):
+    def run_job(self, ctrl, layer, waddr, iaddr, oaddr, quant_value):
         """Configure, start and finish one job, and check its results against the layer."""
         self.configure(ctrl, layer, waddr, iaddr, oaddr, quant_value)
         self.start()
         end = self.wait_job()
-        if check:
-            self.check_outputs(layer, oaddr, quant_value)
+        self.check_outputs(layer, oaddr, quant_value)
         return end
 
     def check_outputs(self, layer, oaddr, quant_value):
@@ -344,8 +341,6 @@ INPUT_BASE = 0x2000
 OUTPUT_BASE = 0x8000
 SECOND_INPUT_BASE = 0x4000
 SECOND_OUTPUT_BASE = 0xA000
-
-STATUS_IDLE_VALID = nce.WVALID
 
 
 # CASES
