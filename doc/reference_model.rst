@@ -246,9 +246,12 @@ Limits
   1 s together. Nine pass. ``perf_workload`` and ``redundant_workload`` differ
   only in ``PERF_CYCLES`` (the design reads 9,215 and 18,431, the count to the
   last issue of half 0). ``core_reset`` differs in the completion cycles of
-  transfers that meet a core reset, where the design ends a waiting transfer
-  with ``PSLVERR`` as soon as its view of the core reset asserts. Both points
-  are open between the specification's text and the design.
+  APB transfers that meet or follow a core reset. For example, a START whose
+  request rose 2 ns before a 5 ns reset completes with ``PSLVERR`` three APB
+  cycles earlier in the design, which suggests that the design ends a waiting
+  transfer when its view of the core reset asserts. Its L1, fault and interrupt
+  outputs match in every cycle. Both points are open between the
+  specification's text and the design.
 - The cases hold for T = 9.71 ns only.
 - Every reset change keeps at least 200 ps from each clock edge, sample point
   and drive point, so no case depends on the order of simultaneous events in
