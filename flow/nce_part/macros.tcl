@@ -1,0 +1,62 @@
+source $::env(FLOW_DIR)/open.tcl
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+
+# WEIGHT BUFFER MACROS
+set data_macros {}
+set check_macros {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    RM_IHPSG13_1P_512x64_c2_bm_bist { lappend data_macros [$inst getName] }
+    RM_IHPSG13_1P_1024x16_c2_bm_bist { lappend check_macros [$inst getName] }
+  }
+}
+if {[llength $data_macros] != 2 || [llength $check_macros] != 1} {
+  error "weight buffer needs two 512x64 and one 1024x16 macros, found [llength $data_macros] and [llength $check_macros]"
+}
+lassign [lsort $data_macros] upper_data lower_data
+
+# STRIP ALONG THE NORTH EDGE
+# The two 512x64 face each other across a channel that holds their capture
+# registers: the upper one stands R0 with its pins down, the lower one MX
+# with its pins up. The channel is two 40 um halos and 40 um of rows.
+# Nothing crosses the strip north to south below TopMetal1, so the pair
+# keeps a routing corridor of one halo at the west edge. Without it the
+# channel opens only to the east, and global routing overflowed by 884 over
+# the lower macro.
+set halo 40.0
+set channel 120.0
+set data_height 191.34
+set check_width 236.80
+set check_height 336.46
+
+set data_x [expr {$core_left + $halo}]
+set upper_y [expr {$core_top - $data_height}]
+set lower_y [expr {$upper_y - $channel - $data_height}]
+place_macro -macro_name $upper_data -location [list $data_x $upper_y] -orientation R0
+place_macro -macro_name $lower_data -location [list $data_x $lower_y] -orientation MX
+
+# The 1024x16 holds the check bits. It stands R0 in the north-east corner,
+# so its pins face the rows beside the lower 512x64. The 68 um between it
+# and the pair is a second corridor without rows.
+set check_x [expr {$core_right - $check_width - 0.48}]
+set check_y [expr {$core_top - $check_height}]
+place_macro -macro_name [lindex $check_macros 0] -location [list $check_x $check_y] -orientation R0
+
+# ROWS
+# Rows end at the halos, and no row segment under 14 um is left beside a macro.
+cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 14
+
+foreach name [concat $data_macros $check_macros] {
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  puts [format "macro %-40s %-34s %4s (%.2f %.2f) (%.2f %.2f)" $name [[$inst getMaster] getName] [$inst getOrient] \
+    [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+}
+report_design_area
+write_db $::env(STAGE_OUT)

@@ -1,0 +1,35 @@
+source $::env(FLOW_DIR)/open.tcl
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails on Metal1 feed vertical TopMetal1 straps, which are also the
+# partition's supply pins. Metal2 to Metal5 stay free for signals.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch 75.60 -offset 13.60 -extend_to_boundary
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# SRAM GRID
+# Each SRAM brings VDD!, VDDARRAY! and VSS! up as vertical Metal4 pins.
+# Horizontal Metal5 straps cross them and reach the TopMetal1 straps above,
+# which only holds while no SRAM is turned by 90 degrees.
+define_pdn_grid -name sram -macro -cells $::env(MACROS) -orient {R0 MX} -halo {2.0 2.0 2.0 2.0} -grid_over_boundary -voltage_domains CORE
+add_pdn_stripe -grid sram -layer Metal5 -width 2.00 -pitch 20.00 -offset 6.00
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen
+
+# GRID CHECK
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $::env(BUILD_DIR)/reports/power_grid_$net.rpt
+}
+write_db $::env(STAGE_OUT)

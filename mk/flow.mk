@@ -1,0 +1,93 @@
+# FLOW SETTINGS
+PLATFORM_DIR := build/platform/ihp-sg13g2
+KIT_STAMP := build/platform/ihp-sg13g2.stamp
+MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x16_c2_bm_bist
+YOSYS ?= yosys
+OPENROAD ?= openroad
+
+nce_part_PLACE_DENSITY := 0.60
+nce_part_SCAN_CHAINS := 8
+
+# Yosys's abc hangs where TMPDIR is long, and save_image needs Qt offscreen.
+FLOW_ENV = TMPDIR=/tmp QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$(USER) \
+  FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)"
+
+.PHONY: kit nce_part-synth nce_top-synth nce_part-floorplan nce_part-gpl nce_part-place nce_part-check-withdrawn
+
+# KIT
+# Every flow target depends on the stamp, so the kit script runs first in
+# every build.
+kit: $(KIT_STAMP)
+
+$(KIT_STAMP): flow/kit/build_platform.py
+	$(PYTHON) flow/kit/build_platform.py --target $(PLATFORM_DIR) --stamp $@
+
+# SYNTHESIS
+# One rule for each level. The RTL list is read from the level's design file.
+define synthesis
+$(1)-synth: build/$(1)/1_synth.v
+
+build/$(1)/1_synth.v: designs/$(1).json flow/synth.tcl flow/abc.script $(KIT_STAMP) \
+    $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null)
+	mkdir -p build/$(1)/logs
+	$(FLOW_ENV) LEVEL=$(1) BUILD_DIR=build/$(1) DESIGN_JSON=designs/$(1).json \
+	  SYNTH_BLACKBOXES="$(2)" CLOCK_PERIOD_PS=9710 \
+	  $(YOSYS) -c flow/synth.tcl > build/$(1)/logs/1_synth.log 2>&1 \
+	  || (tail -20 build/$(1)/logs/1_synth.log; exit 1)
+	grep "^synthesis" build/$(1)/logs/1_synth.log
+endef
+$(eval $(call synthesis,nce_part,))
+$(eval $(call synthesis,nce_top,nce_part))
+
+# PARTITION STAGES
+# Each stage reads the database of the one before and writes its own.
+PART := build/nce_part
+PART_COMMON := flow/open.tcl constraints/nce_part.func.sdc $(KIT_STAMP)
+
+define part_stage
+	mkdir -p $(PART)/logs $(PART)/reports
+	$(FLOW_ENV) LEVEL=nce_part BUILD_DIR=$(PART) SDC_FUNC=constraints/nce_part.func.sdc \
+	  PLACE_DENSITY=$(nce_part_PLACE_DENSITY) SCAN_CHAINS=$(nce_part_SCAN_CHAINS) \
+	  STAGE_IN=$< STAGE_OUT=$@ \
+	  $(OPENROAD) -no_init -no_splash -exit $(1) > $(PART)/logs/$(notdir $(basename $@)).log 2>&1 \
+	  || (tail -30 $(PART)/logs/$(notdir $(basename $@)).log; exit 1)
+endef
+
+$(PART)/2_1_floorplan.odb: $(PART)/1_synth.v flow/nce_part/floorplan.tcl $(PART_COMMON)
+	$(call part_stage,flow/nce_part/floorplan.tcl)
+
+$(PART)/2_2_macros.odb: $(PART)/2_1_floorplan.odb flow/nce_part/macros.tcl $(PART_COMMON)
+	$(call part_stage,flow/nce_part/macros.tcl)
+
+$(PART)/2_3_pins.odb: $(PART)/2_2_macros.odb flow/nce_part/pins.tcl $(PART_COMMON)
+	$(call part_stage,flow/nce_part/pins.tcl)
+
+$(PART)/3_scan.odb: $(PART)/2_3_pins.odb flow/scan.tcl $(PART_COMMON)
+	$(call part_stage,flow/scan.tcl)
+
+$(PART)/4_pdn.odb: $(PART)/3_scan.odb flow/nce_part/pdn.tcl $(PART_COMMON)
+	$(call part_stage,flow/nce_part/pdn.tcl)
+
+$(PART)/5_1_gpl.odb: $(PART)/4_pdn.odb flow/global_place.tcl $(PART_COMMON)
+	$(call part_stage,flow/global_place.tcl)
+
+$(PART)/5_2_stitch.odb: $(PART)/5_1_gpl.odb flow/scan_stitch.tcl $(PART_COMMON)
+	$(call part_stage,flow/scan_stitch.tcl)
+
+$(PART)/5_3_resized.odb: $(PART)/5_2_stitch.odb flow/repair_design.tcl $(PART_COMMON)
+	$(call part_stage,flow/repair_design.tcl)
+
+$(PART)/6_place.odb: $(PART)/5_3_resized.odb flow/detail_place.tcl $(PART_COMMON)
+	$(call part_stage,flow/detail_place.tcl)
+	grep -E "^(wns|tns|worst slack|Design area)" $(PART)/logs/6_place.log
+
+$(PART)/reports/place.png: $(PART)/6_place.odb flow/image.tcl
+	$(call part_stage,flow/image.tcl)
+
+nce_part-floorplan: $(PART)/4_pdn.odb
+nce_part-gpl: $(PART)/5_2_stitch.odb
+nce_part-place: $(PART)/6_place.odb $(PART)/reports/place.png nce_part-check-withdrawn
+
+# WITHDRAWN MACRO
+nce_part-check-withdrawn: $(KIT_STAMP) $(PART)/1_synth.v $(PART)/6_place.odb
+	$(PYTHON) flow/kit/check_withdrawn.py --stamp $(KIT_STAMP) $(PART)/1_synth.v $(PART)/6_place.odb
