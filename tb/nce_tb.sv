@@ -1,4 +1,4 @@
-// Self-checking testbench of nce_top, driven and judged by the reference model's port traces.
+// Self-checking testbench of nce_top against the reference model's port traces.
 module nce_tb;
 
   // CASE SIZES
@@ -6,7 +6,6 @@ module nce_tb;
   localparam int EXPECT_DEPTH = 1 << 18;
   localparam int GRANT_DEPTH = 1 << 16;
   localparam int L1_DEPTH = 1 << 16;
-  localparam int REPORT_LIMIT = 5;
   localparam int CHANNELS = 4;
 
   // TIME BASE (ns)
@@ -114,12 +113,13 @@ module nce_tb;
   longint first_cycle = 0;
   bit loaded = 1'b0;
   int fail_count = 0;
+  int report_limit = 5;
 
   // REPORTING
   task automatic report(input string text);
     fail_count++;
     $display("BENCH FAIL %s", text);
-    if (fail_count >= REPORT_LIMIT) begin
+    if (fail_count >= report_limit) begin
       $fatal(1, "BENCH FAIL stopped after %0d reports", fail_count);
     end
   endtask
@@ -155,6 +155,9 @@ module nce_tb;
     end
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 9.71;
+    end
+    if (!$value$plusargs("report_limit=%d", report_limit)) begin
+      report_limit = 5;
     end
     if (period_ns <= 2.0 * (DRIVE_DELAY + SAMPLE_LEAD)) begin
       abort($sformatf("period_ns %0.3f is too short for the drive and sample points", period_ns));
@@ -414,7 +417,7 @@ module nce_tb;
     end
   endtask
 
-  // A transfer that meets the APB reset is dropped unchecked, because the APB side forgets it.
+  // Drop a transfer unchecked when its cycle sees presetn_i low, since the APB reset ends it.
   task automatic sample_apb(input longint cycle);
     if (apb_phase == APB_IDLE) begin
       return;
