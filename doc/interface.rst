@@ -248,8 +248,14 @@ Where requests meet
    * - ``CMD.START`` while ``BUSY``
      - ``PSLVERR``, no effect
    * - ``CMD.START`` with a refused descriptor or mode
-     - transfer completes without error, ``ERR_CFG`` or ``ERR_MODE`` set, nothing
-       issues
+     - transfer completes without error, ``ERR_CFG`` or ``ERR_MODE`` set (both
+       when both hold), nothing issues
+   * - Write to ``PERF_CYCLES`` or ``ID``
+     - ignored, no error
+   * - ``DIAG`` write in the core cycle in which ``ARM`` is used
+     - the write wins, so a newly written ``ARM`` stays set
+   * - APB transfer waiting for its acknowledge when the core reset begins
+     - ``PSLVERR``; the reset undoes whatever the access did
    * - Counter clear in the core cycle of an event
      - the counter becomes 1
    * - Counter saturated at 65535 and an event

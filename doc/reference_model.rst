@@ -141,22 +141,21 @@ reading below. Each is a named constant or one place in the code.
 - A write to ``PERF_CYCLES`` or ``ID`` completes without ``PSLVERR`` and has no
   effect (``READ_ONLY_WRITE_ERROR``). A ``CMD`` write with bit 0 clear does
   nothing, also while busy.
-- When a descriptor is refused for both reasons, only ``ERR_CFG`` is set.
+- When a descriptor is refused for both reasons, both ``ERR_CFG`` and
+  ``ERR_MODE`` are set.
 - ``DIAG.BIT`` from 96 to 127 flips nothing, but ``ARM`` is still used up. A
   ``DIAG`` write in the cycle in which ``ARM`` is used wins over the clear.
-- The core's request synchronizer has no reset, so it follows the request
-  through a core reset. The edge detector alone, reset to "was high", decides
-  the error answer. A synchronizer that reset to 0 would see a false rising edge
-  after the reset.
+- The core's request synchronizer and its acknowledge reset to 1, with the
+  error flag set. The acknowledge follows the synchronized request one cycle
+  later, so a request already high when the core reset ends keeps the error
+  answer and no access is made, and after a reset the APB side waits until the
+  core has seen the request low.
 - The APB side's view of the core reset is cleared only by the core reset, not
   by ``presetn_i``. Its held address, direction and write data have no reset, so
   a request still seen by the core after an APB reset carries the cut transfer.
-- The APB side checks its view of the core reset only in the first access cycle,
-  as written. A transfer that waits for the idle handshake and raises its
-  request after a short core reset is therefore carried normally. A START in
-  that position is applied to the reset-value descriptor and is refused with
-  ``ERR_CFG``, without ``PSLVERR`` and without an L1 request (run
-  ``core_reset``).
+- The APB side checks its view of the core reset in every cycle of the access
+  phase. A transfer in progress when the view shows reset ends with ``PSLVERR``
+  in the next cycle and drops its request (run ``core_reset``).
 - The halt is high in cycle M only. It drops the weight reads of the issues at
   the partition pins in M (half 0's issue of M and half 1's of M-1). Half 1's
   copy of the issue of M still reads its weights in M+1, so its decode events
@@ -242,16 +241,8 @@ The twelve runs total 55,764 core cycles.
 Limits
 ------
 
-- The twelve runs were simulated once against the RTL in Verilator, in about
-  1 s together. Nine pass. ``perf_workload`` and ``redundant_workload`` differ
-  only in ``PERF_CYCLES`` (the design reads 9,215 and 18,431, the count to the
-  last issue of half 0). ``core_reset`` differs in the completion cycles of
-  APB transfers that meet or follow a core reset. For example, a START whose
-  request rose 2 ns before a 5 ns reset completes with ``PSLVERR`` three APB
-  cycles earlier in the design, which suggests that the design ends a waiting
-  transfer when its view of the core reset asserts. Its L1, fault and interrupt
-  outputs match in every cycle. Both points are open between the
-  specification's text and the design.
+- The results of the runs against the RTL are kept in the run records, not
+  here.
 - The cases hold for T = 9.71 ns only.
 - Every reset change keeps at least 200 ps from each clock edge, sample point
   and drive point, so no case depends on the order of simultaneous events in

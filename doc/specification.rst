@@ -170,7 +170,8 @@ The accumulator of the last step takes its final value at the end of cycle n+19,
 and the drain register copies it there. With L the cycle of the last issue of a
 tile at the partition pins (``iss_last_i``), the partition shows its drain on
 ``drn_data_o`` in cycles L+15 to L+18, one pixel column per cycle (column 0
-first), channel c in bits 24c+23 to 24c. Half 1 does the same one cycle later.
+first), channel c in bits 24c+23 to 24c, and 0 in every other cycle. Half 1
+does the same one cycle later.
 
 Comparison and commit
 ---------------------
@@ -258,8 +259,11 @@ released. A bank is released at the start of the job, and in cycle C+1 after the
 commit (cycle C) of the last tile of the row that read it. A replayed tile starts
 in cycle M+2 without these checks, since they held when it first started.
 
-The halt clears only the partitions' issue registers. The bank reads of cycles M
-and M+1 still happen and are decoded, so their error events count.
+The halt clears only the partitions' issue registers, so the weight reads at the
+partition pins in cycle M are dropped. Every weight read issued before M, and the
+bank reads of cycles M and M+1, still happen and are decoded, so their error
+events count. The registered halt clears the copy, MAC and accumulate tokens of
+the abandoned tile in cycle M+1, so nothing of it acts from M+2 on.
 
 Errors
 ------
@@ -339,8 +343,9 @@ stages, so a signal that changes at an edge of one clock is seen at the second
 edge of the other clock after it.
 
 - APB cycle m is a transfer's setup phase and m+1 the first cycle of its access
-  phase. If the APB side's view of the core reset shows reset in m+1,
-  ``PREADY`` and ``PSLVERR`` are high in m+2 and the transfer ends. Otherwise, if
+  phase. If the APB side's view of the core reset shows reset in any cycle of
+  the access phase, ``PREADY`` and ``PSLVERR`` are high in the next cycle, the
+  request (if raised) falls, and the transfer ends. Otherwise, if
   the synchronized acknowledge is low in m+1, the request rises at the edge
   that ends m+1. If it is high, the APB side waits and raises the request at the
   end of the first cycle in which it reads low.
@@ -371,7 +376,9 @@ Core reset alone
     time is answered with an error (``PSLVERR``) and has no effect, so a START cut
     by a short core reset can't run again on reset values. While the core is in
     reset, as seen through a synchronizer in the APB domain, an APB transfer
-    completes with ``PSLVERR`` and has no effect.
+    completes with ``PSLVERR`` and has no effect. A transfer already waiting for
+    its acknowledge when the core reset begins also completes with ``PSLVERR``.
+    Whatever it did in the core before the reset is undone by the reset.
 Core reset, first access after it
     A transfer whose access phase starts in the first APB cycle after the
     synchronized core reset ends is carried over the handshake normally.
@@ -403,8 +410,8 @@ replay. In performance mode the flipped bit reaches the output.
 Throughput
 ----------
 
-``PERF_CYCLES`` counts the cycles from the first issue of a job to its last,
-inclusive. The throughput per output channel is the useful MACs of the layer
+``PERF_CYCLES`` counts the cycles from the first issue of half 0 in a job to the
+last issue of half 1, inclusive, replays included. It is 32 bits wide and wraps. The throughput per output channel is the useful MACs of the layer
 divided by ``PERF_CYCLES`` and by ``CHANNELS``. With operands resident and grants
 every cycle no bubble separates tiles, so a layer of 16 input channels, 16 output
 channels and 8 x 32 outputs (589,824 MACs) takes 9,216 cycles in performance

@@ -659,15 +659,15 @@ def core_reset():
             case.read(STATUS, expect=0)
             assert not [entry for entry in case.log("start", before) if entry[0] >= core_cycle_at(fall)]
 
-    # START whose request rises only after a short core reset, because it waited for the idle handshake
+    # START still waiting for the idle handshake when a short core reset begins
     case.write(CTRL, PERF | RELOAD)
     case.write(DIMS, layer.dims)
     setup = case.sim.previous_end + 1
     release = case.core_pulse(safe_time(nce.apb_edge_ps(setup + 2) + 2000), 5000)
-    _, before = case.start(when=setup)
-    case.read(STATUS, expect=nce.ERR_CFG)
-    assert case.log("start_refused", before)
-    case.write(STATUS, nce.ERR_CFG)
+    _, before = case.start(when=setup, error=True)
+    case.wait_apb(apb_view_ready(release))
+    case.read(STATUS, expect=0)
+    assert not case.log("start", before) and not case.log("start_refused", before)
 
     # Core reset at points within a cycle that presents a write
     for offset in (400, 2000, 4500, 7000, 8900):
@@ -694,7 +694,7 @@ def core_reset():
     release = case.core_pulse(fall, 40000)
     before = len(engine.log)
     case.write(QUANT, quant_value, when=setup, error=True)
-    assert case.log("access_refused", before) and not case.log("access", before)
+    assert not case.log("access", before)
     case.read(QUANT, when=apb_view_ready(release), expect=0)
 
     case.run_job(PERF | RELOAD | IRQ_EN, layer, WEIGHT_BASE, INPUT_BASE, OUTPUT_BASE, quant_value)

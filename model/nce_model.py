@@ -323,6 +323,10 @@ class ApbSide:
                         else:
                             self.req = 1
                             self.state = self.REQUEST
+            elif self.state in (self.WAIT, self.REQUEST) and not core_ready:
+                self.pready, self.pslverr, self.prdata = 1, 1, 0
+                self.req = 0
+                self.state = self.READY
             elif self.state == self.WAIT:
                 if not ack_seen:
                     self.req = 1
@@ -363,9 +367,10 @@ class Engine:
     def core_reset(self):
         self.reset_sync = [0, 0]
         self.apb.view_sync = [0, 0]
-        self.ack = 0
+        self.req_sync = [1, 1]
+        self.ack = 1
         self.ack_rdata = 0
-        self.ack_err = 0
+        self.ack_err = 1
         self.req_prev = 1
         self.ctrl = 0
         self.waddr = 0
@@ -415,7 +420,8 @@ class Engine:
         else:
             self.l1_req = self.l1_we = self.l1_addr = self.l1_wdata = 0
             self.l1_request = None
-        self.req_sync = [self.apb.req, self.req_sync[0]]
+        if self.reset_sync[1]:
+            self.req_sync = [self.apb.req, self.req_sync[0]]
         self.reset_sync = [1, self.reset_sync[0]] if rst_ni else [0, 0]
         for action in self.timed.pop(cycle, ()):
             action()
@@ -689,13 +695,16 @@ class Engine:
         return 0
 
     def _check_start(self):
+        causes = 0
         if refused_descriptor(self.ctrl, self.dims):
-            return ERR_CFG
+            causes |= ERR_CFG
         if not self.ctrl & CTRL_RELOAD:
             if not self.status & WVALID:
-                return ERR_MODE
-            if bool(self.status & WMODE) != bool(self.ctrl & CTRL_MODE):
-                return ERR_MODE
+                causes |= ERR_MODE
+            elif bool(self.status & WMODE) != bool(self.ctrl & CTRL_MODE):
+                causes |= ERR_MODE
+        if causes:
+            return causes
         return Descriptor(self.ctrl, self.waddr, self.iaddr, self.oaddr, self.dims, self.quant)
 
     def _begin_job(self, desc, cycle):
