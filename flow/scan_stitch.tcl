@@ -95,5 +95,14 @@ if {[string trim $setup_messages] ne ""} {
   error "check_setup is not clean"
 }
 
+# The shift constraints must match the stitched design as well.
+utl::teeStringBegin
+read_sdc $::env(SDC_SHIFT)
+check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops -generated_clocks
+set shift_messages [utl::teeStringEnd]
+if {[string trim $shift_messages] ne ""} {
+  error "$::env(SDC_SHIFT) does not read clean"
+}
+
 report_design_area
 write_db $::env(STAGE_OUT)

@@ -42,11 +42,11 @@ $(eval $(call synthesis,nce_top,nce_part))
 # PARTITION STAGES
 # Each stage reads the database of the one before and writes its own.
 PART := build/nce_part
-PART_COMMON := flow/open.tcl constraints/nce_part.func.sdc $(KIT_STAMP)
+PART_COMMON := flow/open.tcl constraints/nce_part.func.sdc constraints/nce_part.shift.sdc $(KIT_STAMP)
 
 define part_stage
 	mkdir -p $(PART)/logs $(PART)/reports
-	$(FLOW_ENV) LEVEL=nce_part BUILD_DIR=$(PART) SDC_FUNC=constraints/nce_part.func.sdc \
+	$(FLOW_ENV) LEVEL=nce_part BUILD_DIR=$(PART) SDC_FUNC=constraints/nce_part.func.sdc SDC_SHIFT=constraints/nce_part.shift.sdc \
 	  PLACE_DENSITY=$(nce_part_PLACE_DENSITY) SCAN_CHAINS=$(nce_part_SCAN_CHAINS) \
 	  STAGE_IN=$< STAGE_OUT=$@ \
 	  $(OPENROAD) -no_init -no_splash -exit $(1) > $(PART)/logs/$(notdir $(basename $@)).log 2>&1 \

@@ -26,13 +26,13 @@ lassign [lsort $data_macros] upper_data lower_data
 # with its pins up. The channel is two 40 um halos and 40 um of rows.
 # Nothing crosses the strip north to south below TopMetal1, so the pair
 # keeps a routing corridor of one halo at the west edge. Without it the
-# channel opens only to the east, and global routing overflowed by 884 over
-# the lower macro.
+# channel opens only to the east, and global routing ran over the lower macro.
 set halo 40.0
 set channel 120.0
-set data_height 191.34
-set check_width 236.80
-set check_height 336.46
+set check_master [[$block findInst [lindex $check_macros 0]] getMaster]
+set data_height [ord::dbu_to_microns [[[$block findInst $upper_data] getMaster] getHeight]]
+set check_width [ord::dbu_to_microns [$check_master getWidth]]
+set check_height [ord::dbu_to_microns [$check_master getHeight]]
 
 set data_x [expr {$core_left + $halo}]
 set upper_y [expr {$core_top - $data_height}]
@@ -51,12 +51,33 @@ place_macro -macro_name [lindex $check_macros 0] -location [list $check_x $check
 # Rows end at the halos, and no row segment under 14 um is left beside a macro.
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 14
 
+# MACRO CHECK
+# Each macro lies inside the core on the manufacturing grid, stands R0 or
+# MX, and keeps clear of the others.
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+set boxes {}
 foreach name [concat $data_macros $check_macros] {
   set inst [$block findInst $name]
   set box [$inst getBBox]
-  puts [format "macro %-40s %-34s %4s (%.2f %.2f) (%.2f %.2f)" $name [[$inst getMaster] getName] [$inst getOrient] \
-    [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
-    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  puts [format "macro %-34s %-34s %4s (%.2f %.2f) (%.2f %.2f)" $name [[$inst getMaster] getName] [$inst getOrient] \
+    [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]]
+  if {[$inst getOrient] ni {R0 MX}} {
+    error "$name stands [$inst getOrient]: its Metal4 supply pins would run along the Metal5 straps"
+  }
+  if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
+    error "$name leaves the core"
+  }
+  if {$x0 % $grid || $y0 % $grid} {
+    error "$name is off the manufacturing grid"
+  }
+  foreach other $boxes {
+    lassign $other other_name a0 b0 a1 b1
+    if {$x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1} {
+      error "$name overlaps $other_name"
+    }
+  }
+  lappend boxes [list $name $x0 $y0 $x1 $y1]
 }
 report_design_area
 write_db $::env(STAGE_OUT)

@@ -29,7 +29,14 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 pdngen
 
 # GRID CHECK
+# Every shape and supply pin of each net must reach the TopMetal1 pins. An
+# SRAM without its straps fails here.
+set reports $::env(BUILD_DIR)/reports
+utl::teeStringBegin
 foreach net {VDD VSS} {
-  check_power_grid -net $net -error_file $::env(BUILD_DIR)/reports/power_grid_$net.rpt
+  check_power_grid -net $net -error_file $reports/power_grid_$net.errors
 }
+set handle [open $reports/power_grid.rpt w]
+puts -nonewline $handle [utl::teeStringEnd]
+close $handle
 write_db $::env(STAGE_OUT)
