@@ -1,0 +1,364 @@
+Protocol model notes
+====================
+
+In redundancy mode the engine runs each output tile twice, half 1 one cycle
+behind half 0, and commits the tile only after the comparator has found the
+drained accumulators of both halves equal. A mismatch halts issue and replays
+the tile. The same control decides when the loader may overwrite an activation
+bank, when the address generator may read it and when results go to L1. We
+checked these rules with two Murphi models before the control RTL was written,
+and again against the cycle numbers of the specification.
+
+- ``model/murphi/redundancy_messages.m`` treats the loader, the two banks, half 0
+  with the address generator, half 1, the comparator and the writer as agents
+  that exchange messages in any order. A message that its receiver does not
+  expect in its current state is an error.
+- ``model/murphi/redundancy_pipeline.m`` steps the issue, drain, compare, commit
+  and write-back pipeline one core cycle at a time, with the tables and the
+  stall rules of the specification and no other stall or bypass.
+
+``make model`` runs both with rumur (Debian package ``rumur``). It stops with a
+message when rumur is missing, compiles each verifier with ``cc -O2 -mcx16``,
+runs it with two threads and a five-minute limit, and fails unless the verifier
+reports no error and every coverage goal is hit. It then runs the mutants
+described under Results. Nothing of this runs in CI.
+
+Sizes
+-----
+
+Both models use the smallest job in which requests collide. Three rows need
+bank 0 twice, so the fill of row 2 waits for the release of row 0 while row 1
+computes. The row length is chosen at reset, one tile or two, so the same run
+covers a row whose only tile is both the first and the last reader of its bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Messages
+     - Pipeline
+     - Specification
+   * - Rows
+     - 3
+     - 3
+     - ``OUT_H``
+   * - Tiles per row
+     - 1 or 2
+     - 1 or 2
+     - ``OUT_W`` / 4 x ``OUT_GROUPS``
+   * - Steps per tile
+     - one issue event
+     - 3 of 8 cycles
+     - 9 x ``IN_GROUPS`` of 8 cycles
+   * - Words per bank fill
+     - 2
+     - 2
+     - 3 x ``IN_W`` x ``IN_GROUPS``
+   * - Result words per tile
+     - 2
+     - 4
+     - 4
+   * - ``REPLAY_LIMIT``
+     - 3
+     - 3
+     - 3
+
+Every comparison may mismatch, and every L1 request may wait any number of
+cycles for its grant. Fields that carry nothing in a state (a message slot, a
+pipeline stage without a valid tile) are undefined, which keeps the state count
+small.
+
+Message model
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Message
+     - From
+     - To
+     - Meaning
+   * - ``FILL_DONE`` (row)
+     - loader
+     - bank
+     - the last word of the row's fill is in the bank
+   * - ``FULL`` (row)
+     - bank
+     - address generator
+     - the first tile of the row may start
+   * - ``ISSUE`` (tile)
+     - half 0
+     - half 1
+     - half 1 issues the tile one cycle later
+   * - ``DRAINED`` (tile)
+     - each half
+     - comparator
+     - the half's drained accumulators of the tile
+   * - ``MISMATCH`` (tile)
+     - comparator
+     - half 0
+     - halt, discard the tiles in flight, restart at the tile
+   * - ``REPLAY`` (tile)
+     - half 0, half 1
+     - half 1, comparator
+     - marker behind everything sent before the halt
+   * - ``COMMIT`` (tile)
+     - comparator
+     - writer
+     - the tile passed, its results may be written
+   * - ``RELEASE``
+     - comparator
+     - bank
+     - the last tile that reads the bank has committed
+   * - ``RELEASED``
+     - bank
+     - loader
+     - the bank may be filled again
+   * - ``WRITTEN`` (tile)
+     - writer
+     - address generator
+     - every result word of the tile has been granted
+
+A channel is a FIFO of three entries between one sender and one receiver.
+Timing enters only where the hardware fixes it. Half 0 starts a tile only after
+half 1 has taken the previous issue, since half 1 runs exactly one cycle behind.
+A half's drain waits in its channel until the comparator has compared the
+previous tile, as the drain register does. The replay-limit stop is a state of
+the stream controller that every agent reads, not a message.
+
+Pipeline model
+--------------
+
+One Murphi rule is one core cycle. Its two inputs are ``l1_gnt_i`` for the
+presented request and a mismatch of the tile in the comparator. The model keeps
+the cycle numbers of the specification, with L the last half-0 issue of a tile.
+
+- A tile starts in cycle n if its stall rules hold as the flags read in n-1. A
+  tile that follows another without a stall starts two cycles after its last
+  issue.
+- The drain and compare take the latency of the specification: the mismatch
+  register is high in M = L+18+j for the first mismatching beat j (0 to 3), and
+  a tile without a mismatch commits in C = L+21.
+- Nothing issues in M+1 in either half. The replay's first issue is in M+2,
+  without the stall rules. The halt clears nothing else, as in the
+  specification.
+- Word m of a committed tile enters the write buffer in C+2m+3. At the end of a
+  cycle with no request, or with a granted one, the next request is the oldest
+  word of the write buffer, else the loader's next read.
+- A read granted in cycle c writes its bank word at the end of c+2, so the
+  bank's complete flag reads 1 from c+3 after the grant of the fill's last read.
+  The bank of the committed last tile of a row reads released from C+1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Contents
+   * - Address generator
+     - phase (waiting, issuing, halted, idle), tile, step, cycle in the step
+   * - Half 1 issue
+     - tile of half 0's issue one cycle earlier, and whether the halt cleared it
+   * - Drain pipeline
+     - up to two tiles past their last issue, with the cycles since L
+   * - Commit
+     - committed tiles, consecutive mismatches of the current tile, stop
+   * - Requantizer
+     - committed tile whose words are entering the write buffer, cycles since C
+   * - Write buffer
+     - tiles and words not yet presented, the presented request, tiles whose
+       every word has been granted
+   * - Banks
+     - complete and released flags of each bank
+   * - Loader
+     - row being filled, reads presented and granted, the two-cycle response
+       pipeline
+
+A tile of 3 steps (24 cycles) is the shortest for which the next tile cannot
+reach its last issue before M. We also ran tiles of 9 steps, the shortest that
+a descriptor allows, with the same result.
+
+Properties
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Check in both models
+   * - Ownership
+     - Every bank read, of half 0 and of half 1 (the pipeline model includes
+       the reads of M and M+1), finds its bank complete with the tile's row.
+       The loader never writes a bank that a tile from the oldest uncommitted
+       one to the newest started one reads.
+   * - Data
+     - A tile commits only after both halves drained it and the comparison
+       passed, never twice. A result word is written only after its tile has
+       committed. The abandoned tile never reaches its last issue before the
+       halt (pipeline). Nothing is committed after the replay-limit stop.
+   * - Order
+     - Tiles commit in order, and result words are granted in tile order.
+   * - Bounds
+     - The write buffer holds at most two tiles, and at most two tiles are
+       uncommitted.
+   * - Deadlock
+     - From every reachable state the job can still end, normally or with the
+       replay error (rumur liveness). The message model also fails on a state
+       with no enabled rule before the job has ended.
+
+The pipeline model further asserts that the stall rules still hold when a
+replay starts without them, as the specification states, and that nothing
+issues in the cycle after a mismatch. Coverage goals confirm that the runs reach
+a mismatch on the last tile of the job, on the last tile of a bank while the
+loader waits for that bank, on the tile after a replayed one and on the last
+beat, a next tile partly issued at the mismatch, both stalls, and write words
+queued behind a loader read.
+
+What the models leave out
+-------------------------
+
+- The three voted copies of the address generator and stream controller. Each
+  model has one copy.
+- Performance mode, the weight load, ``CMD.START`` and the descriptor checks.
+- Data values, the Hsiao decode and its errors, the double-bit stop, and the
+  requantizer arithmetic.
+- The read slots of the single bank port, the step-level tokens inside the
+  partitions and the registered halt that clears them. The pipeline model
+  follows the tile from its issue cycles to its drain, compare and commit
+  cycles.
+- Core and APB resets, and the L1 read response data.
+- Rows longer than two tiles, more than three rows and full-size fills. Runs
+  with four rows of up to three tiles and three words per fill also pass.
+
+Decisions
+---------
+
+- A bank's complete flag falls in the cycle its release takes effect (C+1),
+  and no issue clears it. A replay of the first tile of a row therefore starts
+  without a new fill.
+- A bank's released flag falls when the first read of its fill is chosen, so
+  the bank belongs to the loader from then until the fill's last word.
+- Half 1 loses its issue in M+1 together with half 0. In the message model the
+  replay reaches half 1 through the stream it follows, behind every issue that
+  half 0 sent before the halt.
+- The replay-limit stop is the third consecutive mismatch of one tile. It halts
+  like a mismatch, nothing is compared or committed after it, and words still
+  in the write buffer are dropped.
+- The abandoned tile is discarded by timing alone. Its last issue comes at
+  least 9 x 8 cycles after its first, which is after M+1, so it never drains.
+
+Findings
+--------
+
+Each finding came from a failing run, during the writing of the models or
+against the specification. The scenario is the bench test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 26 30
+
+   * - ID
+     - Counterexample
+     - Decision
+     - Bench scenario
+   * - P1
+     - A mismatch on tile 0 arrives while tile 1 is partly issued. Half 1
+       rewinds to tile 0, then receives half 0's issue of tile 1 sent before
+       the halt and starts tile 1 while half 0 restarts tile 0.
+     - The halt clears half 1's issue in M+1 as well as half 0's.
+     - ``DIAG`` mismatch on tile T while T+1 is issuing. No partition issues in
+       M+1, and the first issue of each half after the halt is step 0 of T,
+       half 1 one cycle after half 0.
+   * - P2
+     - Tiles 0 and 1 are fully issued and drained by half 0 before tile 0
+       mismatches. The drain of tile 1 reaches the comparator, which now waits
+       for the replayed tile 0.
+     - The abandoned tile must not reach its last issue before the halt. The
+       specification holds this by the tile length (P6).
+     - ``DIAG`` mismatch on a tile followed by a tile of 9 steps
+       (``IN_GROUPS`` = 1). One mismatch is counted and the results match the
+       model. ``DIAG`` flips only the first beat (j = 0), so the margin at
+       j = 3 rests on the pipeline model.
+   * - P3
+     - The address generator consumed the full notice of bank 0 when tile 0
+       started. Tile 0 mismatches, and its replay waits for a notice that never
+       comes, a deadlock.
+     - See the first decision.
+     - ``DIAG`` mismatch on the first tile of a row, and on the last tile of a
+       row while the next row's first tile is issuing. The replay starts in
+       M+2 without a new fill of its bank, and the job ends.
+   * - P4
+     - The third mismatch stops the job while tile 1 is in flight. Its drain
+       still reaches the comparator.
+     - See the fourth decision.
+     - ``replay_limit``: three mismatches on tile T with T+1 issuing. Exactly
+       three ``fault_mismatch_o`` pulses, no write of tile T or later,
+       ``ERR_REPLAY`` with ``BUSY`` falling once no request is presented.
+   * - P5
+     - One-tile rows. The complete flag of bank 0 stays set until the next fill
+       writes it. Grants are withheld, so tile 0's words wait and the fill of
+       row 2 starts late. Tile 2 starts right after tile 1, reads row 0's
+       data, and the loader writes bank 0 under it.
+     - See the first decision.
+     - One-tile rows (``OUT_W`` = 4, ``OUT_GROUPS`` = 1) with grants withheld
+       from tile 0's commit on. Row 2's first issue comes no earlier than four
+       cycles after the grant of its fill's last read.
+   * - P6
+     - Tiles of 2 steps (16 cycles). The next tile's last half-0 issue lands in
+       L+16 and M can be as late as L+21, so it drains into the comparator.
+     - Tiles of at least 3 steps. The descriptor's minimum of 9 steps leaves 51
+       cycles between M+1 and the earliest last issue of the abandoned tile.
+     - Same as P2.
+   * - P7
+     - With the released flag falling only at the fill's last word, bank 0
+       still reads released from the start of the job, so the fill of row 2
+       begins right after row 1's and writes bank 0 under tile 0.
+     - See the second decision.
+     - Any redundancy job of three rows with grants every cycle. No read of
+       row 2's input is presented before C+2 of row 0's last tile.
+
+Two more failures were faults of the models alone. A channel overflowed when
+half 0 ran ahead of half 1, and half 0's drain of the next tile overtook half
+1's drain of the current one. Both are excluded by the fixed one-cycle offset,
+which the message model now expresses as described above.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Rules fired
+     - Time (s)
+   * - Messages
+     - 88,719
+     - 314,904
+     - 1.3
+   * - Pipeline
+     - 81,866
+     - 159,353
+     - 2.6
+   * - Messages, 4 rows of up to 3 tiles, 3 words per fill and per tile
+     - 407,274
+     - 1,483,433
+     - 6.5
+   * - Pipeline, 4 rows of up to 3 tiles, 3 words per fill
+     - 456,678
+     - 936,496
+     - 22.1
+   * - Pipeline, tiles of 9 steps
+     - 137,684
+     - 262,797
+     - 12.4
+
+Times are for two verifier threads. The larger runs were made once by editing
+the constants and are not part of ``make model``.
+
+``model/murphi/mutants.py`` breaks one rule at a time, 19 mutants of the message
+model and 15 of the pipeline model, and requires each verifier to fail with the
+named property. Every property and every unexpected-message error above fails
+on at least one mutant, so none of them passes by construction. All 34 fail as
+expected. One guard of the model's own structure, a second committed tile
+while the words of the previous one still enter the write buffer, is not among
+the mutants. It failed once while the pipeline model was written.
