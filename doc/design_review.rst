@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before any design work, by
 reviewers who had no part in it. Each finding below came with a failing case
 worked through the plan. The fixes are in the specification, and each finding
-names the test or run that covers it. Findings S1 to S8 came up while the plan
+names the test or run that covers it. Findings S1 to S7 came up while the plan
 was turned into the specification and were reviewed the same way. Findings from
 the protocol models are listed in the protocol model notes and repeated here
 when they changed the specification.
@@ -153,3 +153,30 @@ when they changed the specification.
        images could disagree.
      - The specification fixes the columns.
      - ``ecc``.
+   * - P1
+     - After a mismatch, half 1 takes half 0's issue of the abandoned tile sent
+       before the halt and starts it while half 0 restarts the mismatching tile.
+     - Both halves lose their issue in M+1.
+     - Protocol model (pipeline); ``replay``.
+   * - P3
+     - The replay of a row's first tile waits for a bank-complete notice that
+       its first start used up, and the job deadlocks.
+     - Completion is a flag held until the bank is released, and a replay starts
+       without the stall checks.
+     - Protocol model (both); ``replay`` (mismatch in the first and last tile of
+       a bank).
+   * - P5
+     - With one-tile rows and withheld grants, a complete flag that stays set
+       until the next fill lets a tile start on the previous row's data.
+     - The complete flag falls at the release.
+     - Protocol model (pipeline); ``grants``.
+   * - P6
+     - A tile of 2 steps reaches its last issue before the halt of the previous
+       tile's mismatch and drains into the comparator during the replay.
+     - Tiles have at least 9 steps, which leaves 51 cycles of margin.
+     - Protocol model (pipeline, 3-step tiles and a 9-step run).
+   * - P7
+     - A released flag that falls only at the end of the next fill lets the fill
+       of row 2 start while tile 0 still reads bank 0.
+     - The released flag falls when the first read of the fill is chosen.
+     - Protocol model (pipeline); ``redundant_workload``.

@@ -194,7 +194,11 @@ register in cycle M = L+18+j. Only the first mismatching beat of a tile counts.
   with ``STATUS.ERR_REPLAY``.
 
 At most two tiles are uncommitted at a time (the one being drained and the one
-being issued), so the address generator keeps the start state of both.
+being issued), so the address generator keeps the start state of both. The
+abandoned tile never reaches its last issue before the halt, because a tile has
+at least 9 steps: its last issue comes at least 51 cycles after M+1. A tile of 2
+steps would drain into the comparator after the replay had begun (protocol
+model findings P2 and P6).
 
 Requantization and write-back
 -----------------------------
@@ -247,7 +251,12 @@ cycle n-1, every one of these holds, each as its flag reads in that cycle:
   the write buffer holds at most two tiles;
 - no mismatch, stop or replay is in progress.
 
-A word counts as granted from the cycle after its grant. The first tile of the
+A bank's complete flag falls when the bank is released (cycle C+1 after the
+commit of the last tile that reads it), and its released flag falls when the
+first read of its next fill is chosen. A flag that lingered would let a tile
+start on the previous row's data, or a fill write a bank that a tile still reads
+(protocol model findings P5 and P7). A word counts as granted from the cycle
+after its grant. The first tile of the
 job thus starts no earlier than cycle c+4, where c is the grant of bank 0's last
 read, and a tile that follows another without a stall starts two cycles after the
 previous tile's last issue.
