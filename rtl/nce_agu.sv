@@ -126,13 +126,15 @@ module nce_agu #(
                   & (state.kernel_column == 2'd2)
                   & (state.kernel_row == 2'd2);
 
-  state_t advanced;
+  state_t     advanced;
+  logic [9:0] step_increment;
 
   always_comb begin
     advanced = state;
     advanced.phase = PHASE_RUN;
     advanced.gap = 1'b1;
     advanced.weight_address = state.weight_address + 10'd1;
+    step_increment = 10'd1;
     if (!step_end) begin
       advanced.column = state.column + 2'd1;
       advanced.activation_address = state.activation_address + in_groups_i;
@@ -140,18 +142,17 @@ module nce_agu #(
       advanced.column = '0;
       if (state.group != group_last_i) begin
         advanced.group = state.group + 8'd1;
-        advanced.step_address = state.step_address + 10'd1;
       end else begin
         advanced.group = '0;
         if (state.kernel_column != 2'd2) begin
           advanced.kernel_column = state.kernel_column + 2'd1;
-          advanced.step_address = state.step_address + 10'd1;
         end else begin
           advanced.kernel_column = '0;
           advanced.kernel_row = state.kernel_row + 2'd1;
-          advanced.step_address = state.step_address + row_jump_i;
+          step_increment = row_jump_i;
         end
       end
+      advanced.step_address = state.step_address + step_increment;
       advanced.activation_address = advanced.step_address;
     end
 

@@ -42,8 +42,11 @@ module nce_cmp
   assign diag_used_o = diag_arm_i & first_beat[diag_part_i];
 
   // DRAIN REGISTERS AND BUFFER
+  // The drain register holds the newest beat and three more follow it, so
+  // that the four beats of a tile stay until the requantizer shifts them out
+  // at the head. A beat moves on when the next one arrives.
   logic [DRAIN_WIDTH-1:0] drain [4];
-  logic [DRAIN_WIDTH-1:0] newest [4];        // the beat that entered the buffer last
+  logic [DRAIN_WIDTH-1:0] delayed [4];       // the beat before the one in the drain register
 
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
@@ -58,7 +61,7 @@ module nce_cmp
     logic                   buffer_clock;
     logic                   flip_here;
     logic [DRAIN_WIDTH-1:0] drain_q;
-    logic [DRAIN_WIDTH-1:0] buffer_q [BEATS];
+    logic [DRAIN_WIDTH-1:0] buffer_q [BEATS-1];
 
     assign flip_here = (diag_arm_i | diag_persist_i) & first_beat[part] & (diag_part_i == part);
 
@@ -73,30 +76,28 @@ module nce_cmp
       drain_q <= flip_here ? (drn_data_i[part] ^ flip) : drn_data_i[part];
     end
 
-    // Each beat shifts in behind the previous one, and the requantizer
-    // shifts them out again, so the oldest beat always sits at the head.
     nce_clock_gate u_buffer_gate (
       .clk_i         (clk_i),
-      .enable_i      (valid_q[part] | consume_i[part]),
+      .enable_i      ((valid_q[part] & drn_valid_i[part]) | consume_i[part]),
       .test_enable_i (test_clock_enable_i),
       .clk_o         (buffer_clock)
     );
 
     always_ff @(posedge buffer_clock) begin
       buffer_q[0] <= drain_q;
-      for (int beat = 1; beat < BEATS; beat++) begin
+      for (int beat = 1; beat < BEATS - 1; beat++) begin
         buffer_q[beat] <= buffer_q[beat-1];
       end
     end
 
     assign drain[part] = drain_q;
-    assign newest[part] = buffer_q[0];
-    assign head_o[part] = buffer_q[BEATS-1];
+    assign delayed[part] = valid_q[part] ? buffer_q[0] : drain_q;
+    assign head_o[part] = buffer_q[BEATS-2];
   end
 
   // PARTNER COMPARISON
-  // Partition p's beat has moved one place into the buffer when partition
-  // p+2 shows the same beat in its drain register.
+  // Partition p's beat j, one cycle late, meets partition p+2's beat j in its
+  // drain register. The last beat stays in p's drain register for that cycle.
   logic compare;
   logic differ;
   logic failed_q;
@@ -105,7 +106,7 @@ module nce_cmp
 
   assign compare = valid_q[2];
   assign differ = redundancy_i
-                & ((newest[0] != drain[2]) | (newest[1] != drain[3]));
+                & ((delayed[0] != drain[2]) | (delayed[1] != drain[3]));
 
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin

@@ -98,8 +98,8 @@ module nce_requant
 
   // ROUND, SHIFT, OFFSET AND CLAMP
   // (2 * product) >>> SHIFT keeps one fraction bit, and adding it before a
-  // last shift rounds half up. SHIFT = 0 gives the product itself. Values far
-  // outside INT8 are clamped to 12 bits first, which leaves the result as it is.
+  // last shift rounds half up. SHIFT = 0 gives the product itself. A value
+  // outside 12 bits is clamped first, which leaves the INT8 result as it is.
   localparam logic signed [PRODUCT_WIDTH:0] LIMIT_HIGH = 2047;
   localparam logic signed [PRODUCT_WIDTH:0] LIMIT_LOW = -2048;
   localparam logic signed [12:0] OUT_HIGH = 127;

@@ -2,7 +2,7 @@
 module nce_stream
   import nce_pkg::*;
 #(
-  parameter int STATE_WIDTH = 188
+  parameter int STATE_WIDTH = 180
 ) (
   input  logic                   clk_i,
   input  logic                   rst_ni,
@@ -23,9 +23,10 @@ module nce_stream
   input  logic [7:0]             row_last_i,
   input  logic [7:0]             pair_last_i,
   input  logic [5:0]             pixel_group_last_i,
-  input  logic [7:0]             out_groups_i,
-  input  logic [9:0]             out_groups_3_i,           // 3 * OUT_GROUPS
-  input  logic [15:0]            row_back_i,               // (OUT_W - 1) * OUT_GROUPS
+  input  logic [15:0]            pixel_step_i,             // address steps of the output words
+  input  logic [15:0]            half_step_i,
+  input  logic [15:0]            tile_step_i,
+  input  logic [15:0]            pair_step_i,
 
   // L1
   input  logic                   gnt_i,
@@ -93,8 +94,7 @@ module nce_stream
     logic        presented_write;
     logic        presented_tile_end;
     logic        presented_job_end;
-    logic [28:0] pixel_address;         // output word of group 0 of the next pixel
-    logic [7:0]  group_offset;
+    logic [28:0] write_address;
     logic [2:0]  word;
     logic [5:0]  write_pixel_group;
     logic [7:0]  write_pair;
@@ -134,8 +134,7 @@ module nce_stream
       current.presented_write = 1'b0;
       current.presented_tile_end = 1'b0;
       current.presented_job_end = 1'b0;
-      current.pixel_address = oaddr_i;
-      current.group_offset = '0;
+      current.write_address = oaddr_i;
       current.word = '0;
       current.write_pixel_group = '0;
       current.write_pair = '0;
@@ -164,18 +163,17 @@ module nce_stream
   assign stop_cause_replay = current.stopping ? current.stop_replay : ~ue_i;
 
   // WRITER
+  // The output words of a tile follow one another by a few fixed address
+  // steps, so a single adder walks them.
   logic        tile_end;
   logic        job_end;
-  logic        second_half;
-  logic [28:0] write_address;
+  logic [15:0] write_step;
 
   assign tile_end = current.word == (redundancy_i ? 3'd3 : 3'd7);
   assign job_end = tile_end
                  & (current.write_pixel_group == pixel_group_last_i)
                  & (current.write_pair == pair_last_i)
                  & (current.write_row == row_last_i);
-  assign second_half = ~redundancy_i & current.word[2];
-  assign write_address = current.pixel_address + 29'(current.group_offset) + 29'(second_half);
 
   state_t written;
 
@@ -183,28 +181,27 @@ module nce_stream
     written = current;
     written.word = current.word + 3'd1;
     if (current.word[1:0] != 2'd3) begin
-      written.pixel_address = current.pixel_address + 29'(out_groups_i);
+      write_step = pixel_step_i;
     end else if (!tile_end) begin
-      written.pixel_address = current.pixel_address - 29'(out_groups_3_i);
+      write_step = half_step_i;
     end else begin
       written.word = '0;
       if (current.write_pixel_group != pixel_group_last_i) begin
         written.write_pixel_group = current.write_pixel_group + 6'd1;
-        written.pixel_address = current.pixel_address + 29'(out_groups_i);
+        write_step = tile_step_i;
       end else begin
         written.write_pixel_group = '0;
         if (current.write_pair != pair_last_i) begin
           written.write_pair = current.write_pair + 8'd1;
-          written.group_offset = current.group_offset + (redundancy_i ? 8'd1 : 8'd2);
-          written.pixel_address = current.pixel_address - 29'(row_back_i);
+          write_step = pair_step_i;
         end else begin
           written.write_pair = '0;
-          written.group_offset = '0;
           written.write_row = current.write_row + 8'd1;
-          written.pixel_address = current.pixel_address + 29'(out_groups_i);
+          write_step = 16'd1;
         end
       end
     end
+    written.write_address = current.write_address + 29'(signed'(write_step));
   end
 
   // LOADER
@@ -253,8 +250,12 @@ module nce_stream
         loaded.local_address = '0;
       end
     end else begin
+      // The fill of the next row starts where this one reads input row 1.
       loaded.fill_started = 1'b1;
       loaded.bank_owned[fill_bank] = 1'b1;
+      if (current.local_address == row_words_i) begin
+        loaded.fill_base = current.read_address;
+      end
       if (fill_last) begin
         loaded.fill_started = 1'b0;
         loaded.local_address = '0;
@@ -262,8 +263,7 @@ module nce_stream
           loaded.load = LOAD_NONE;
         end else begin
           loaded.fill_row = current.fill_row + 8'd1;
-          loaded.fill_base = current.fill_base + 29'(row_words_i);
-          loaded.read_address = current.fill_base + 29'(row_words_i);
+          loaded.read_address = current.fill_base;
         end
       end
     end
@@ -276,7 +276,7 @@ module nce_stream
 
   assign request_valid_o = request_valid;
   assign request_write_o = write_ready_i;
-  assign request_address_o = write_ready_i ? write_address : current.read_address;
+  assign request_address_o = write_ready_i ? current.write_address : current.read_address;
   assign request_fill_o = current.load == LOAD_FILL;
   assign request_last_o = (current.load == LOAD_FILL) ? fill_last : weights_last;
   assign request_bank_o = fill_bank;

@@ -42,7 +42,7 @@ module nce_top
 );
 
   localparam int AGU_STATE_WIDTH = 132;
-  localparam int STREAM_STATE_WIDTH = 188;
+  localparam int STREAM_STATE_WIDTH = 180;
 
   // TEST
   // Every clock gate takes this net on SCE, the inferred ones included. The
@@ -187,13 +187,16 @@ module nce_top
   logic [9:0]  row_words_q;
   logic [9:0]  row_jump_q;
   logic [9:0]  fill_last_q;
-  logic [7:0]  out_groups_q;
-  logic [9:0]  out_groups_3_q;
-  logic [15:0] row_back_q;
+  logic [15:0] pixel_step_q;
+  logic [15:0] half_step_q;
+  logic [15:0] tile_step_q;
+  logic [15:0] pair_step_q;
+  logic [15:0] out_groups_wide;
   logic [9:0]  in_groups_wide;
   logic [9:0]  row_words;
 
   assign in_groups_wide = 10'(in_groups);
+  assign out_groups_wide = 16'(out_groups);
   assign row_words = 10'((10'(out_w) + 10'd2) * in_groups_wide);
 
   always_ff @(posedge clk_i or negedge core_rst_n) begin
@@ -210,9 +213,10 @@ module nce_top
       row_words_q <= '0;
       row_jump_q <= '0;
       fill_last_q <= '0;
-      out_groups_q <= '0;
-      out_groups_3_q <= '0;
-      row_back_q <= '0;
+      pixel_step_q <= '0;
+      half_step_q <= '0;
+      tile_step_q <= '0;
+      pair_step_q <= '0;
     end else begin
       group_last_q <= in_groups - 8'd1;
       pair_last_q <= (redundancy ? out_groups : {1'b0, out_groups[7:1]}) - 8'd1;
@@ -226,9 +230,10 @@ module nce_top
       row_words_q <= row_words;
       row_jump_q <= row_words - (in_groups_wide << 1) - in_groups_wide + 10'd1;
       fill_last_q <= (row_words << 1) + row_words - 10'd1;
-      out_groups_q <= out_groups;
-      out_groups_3_q <= (10'(out_groups) << 1) + 10'(out_groups);
-      row_back_q <= (16'(out_w) - 16'd1) * 16'(out_groups);
+      pixel_step_q <= out_groups_wide;
+      half_step_q <= 16'd1 - (out_groups_wide << 1) - out_groups_wide;
+      tile_step_q <= redundancy ? out_groups_wide : out_groups_wide - 16'd1;
+      pair_step_q <= 16'd1 - (16'(out_w) - 16'd1) * out_groups_wide;
     end
   end
 
@@ -290,9 +295,10 @@ module nce_top
     .row_last_i          (row_last_q),
     .pair_last_i         (pair_last_q),
     .pixel_group_last_i  (pixel_group_last_q),
-    .out_groups_i        (out_groups_q),
-    .out_groups_3_i      (out_groups_3_q),
-    .row_back_i          (row_back_q),
+    .pixel_step_i        (pixel_step_q),
+    .half_step_i         (half_step_q),
+    .tile_step_i         (tile_step_q),
+    .pair_step_i         (pair_step_q),
     .gnt_i               (l1_gnt_i),
     .write_ready_i       (write_ready),
     .fill_done_i         (fill_done),
@@ -341,9 +347,10 @@ module nce_top
     .row_last_i          (row_last_q),
     .pair_last_i         (pair_last_q),
     .pixel_group_last_i  (pixel_group_last_q),
-    .out_groups_i        (out_groups_q),
-    .out_groups_3_i      (out_groups_3_q),
-    .row_back_i          (row_back_q),
+    .pixel_step_i        (pixel_step_q),
+    .half_step_i         (half_step_q),
+    .tile_step_i         (tile_step_q),
+    .pair_step_i         (pair_step_q),
     .gnt_i               (l1_gnt_i),
     .write_ready_i       (write_ready),
     .fill_done_i         (fill_done),
@@ -392,9 +399,10 @@ module nce_top
     .row_last_i          (row_last_q),
     .pair_last_i         (pair_last_q),
     .pixel_group_last_i  (pixel_group_last_q),
-    .out_groups_i        (out_groups_q),
-    .out_groups_3_i      (out_groups_3_q),
-    .row_back_i          (row_back_q),
+    .pixel_step_i        (pixel_step_q),
+    .half_step_i         (half_step_q),
+    .tile_step_i         (tile_step_q),
+    .pair_step_i         (pair_step_q),
     .gnt_i               (l1_gnt_i),
     .write_ready_i       (write_ready),
     .fill_done_i         (fill_done),
