@@ -129,6 +129,7 @@ module nce_top
   logic        ue_q;
   logic        mismatch;
   logic        issue_valid_q;
+  logic        late_valid_q;
 
   nce_regs u_regs (
     .clk_i            (clk_i),
@@ -168,7 +169,7 @@ module nce_top
     .ce_event_i       (ce_q),
     .ue_event_i       (ue_q),
     .mismatch_event_i (mismatch),
-    .issue_i          (issue_valid_q),
+    .issue_i          (issue_valid_q | late_valid_q),
     .diag_used_i      (diag_used)
   );
 
@@ -576,12 +577,12 @@ module nce_top
 
   // ISSUE REGISTERS
   // The mismatch register clears the issue of the next cycle for both halves,
-  // and its own cycle's issue at the partition pins through halt_i.
+  // and its own cycle's issue at the partition pins through halt_i. PERF_CYCLES
+  // runs from half 0's first issue to half 1's last.
   logic       read;
   logic       issue_first_q;
   logic       issue_last_q;
   logic [9:0] issue_address_q;
-  logic       late_valid_q;
   logic       late_first_q;
   logic       late_last_q;
   logic [9:0] late_address_q;
