@@ -386,18 +386,32 @@ def input_index(layer, row, column, group):
 
 def ecc():
     rng = np.random.default_rng(31)
-    layer = random_layer(rng, 2, 2, 4, 2)
-    second = Layer(2, 2, 4, 2, layer.weights, rng.integers(-128, 128, size=layer.inputs.shape))
+    layer = random_layer(rng, 4, 4, 4, 1)
+    second = Layer(4, 4, 4, 2, layer.weights, rng.integers(-128, 128, size=(4, 6, 32)))
     weights = layer.weight_image(WEIGHT_BASE)
     inputs = layer.input_image(INPUT_BASE)
     faulty = second.input_image(SECOND_INPUT_BASE)
 
-    # Single-bit errors in data and check bits
-    flip(weights, WEIGHT_BASE + weight_index(layer, 0, 0, 4, 1, 2), 13)
-    flip(weights, WEIGHT_BASE + weight_index(layer, 1, 1, 0, 0, 0), 67)
-    flip(weights, WEIGHT_BASE + weight_index(layer, 0, 1, 8, 1, 3), 63)
-    flip(inputs, INPUT_BASE + input_index(layer, 1, 2, 0), 0)
-    flip(inputs, INPUT_BASE + input_index(layer, 2, 5, 1), 71)
+    # Single-bit errors at all 72 positions in each partition's weights
+    # Each read slot of performance mode (pair, step, row) holds one error, in a
+    # partition that turns with the step, so no two weight decoders report in the
+    # same cycle in either mode.
+    placed = [0] * 4
+    for slot in range(288):
+        pair, rest = divmod(slot, 144)
+        step, row = divmod(rest, 4)
+        partition = (row + step) % 4
+        position, group = divmod(step, layer.in_groups)
+        out_group = 2 * pair + partition // 2
+        address = WEIGHT_BASE + weight_index(layer, out_group, partition % 2, position, group, row)
+        flip(weights, address, placed[partition])
+        placed[partition] += 1
+    assert placed == [72] * 4
+
+    # Single-bit errors at all 72 positions over the input words
+    for index, address in enumerate(sorted(inputs)):
+        flip(inputs, address, index)
+    assert len(inputs) == 72
 
     # Double-bit error in an input word that only output row 1 reads
     flip(faulty, SECOND_INPUT_BASE + input_index(second, 3, 1, 1), 9, 44)
@@ -407,7 +421,7 @@ def ecc():
     case.place(inputs)
     case.place(faulty)
     case.begin()
-    quant_value = quant(5, 13, 0)
+    quant_value = quant(5, 14, 0)
 
     case.run_job(PERF | RELOAD | IRQ_EN, layer, WEIGHT_BASE, INPUT_BASE, OUTPUT_BASE, quant_value)
     corrected = case.sim.engine.ce_count
@@ -422,6 +436,7 @@ def ecc():
     case.write(STATUS, nce.STATUS_W1C)
 
     case.write(IADDR, SECOND_INPUT_BASE << 3)
+    case.write(DIMS, second.dims)
     case.write(CTRL, RED | IRQ_EN)
     case.start()
     case.wait_job()
@@ -527,6 +542,47 @@ def replay_limit():
     return case
 
 
+def near_limit_layer(margins):
+    """Sums of +-(2^23 - 1) minus a margin, built from products of 16384 and -16256.
+
+    Output channels 0 to 15 (group pair 0) approach the positive limit and 16 to 31
+    (group pair 1) the negative one, so every PE meets both. Pixel (y, x) of either
+    kind lands margins[y][x] inside its limit, or outside it for a negative margin.
+    """
+    out_h, out_w = len(margins), len(margins[0])
+    weights = np.zeros((32, 9, 64), dtype=np.int64)
+    inputs = np.zeros((out_h + 2, out_w + 2, 64), dtype=np.int64)
+
+    # Uniform inputs: unit, coarse and bulk channels
+    inputs[:, :, 0] = 1
+    inputs[:, :, 3] = 127
+    inputs[:, :, 4:] = -128
+
+    # Tuning inputs, read only at the kernel centre
+    for y in range(out_h):
+        for x in range(out_w):
+            tuning = NEAR_LIMIT_CENTRE - margins[y][x]
+            inputs[y + 1, x + 1, 1] = tuning // 2
+            inputs[y + 1, x + 1, 2] = tuning - tuning // 2
+
+    # Bulk products fill the last slots of the MAC order, so the running sum only
+    # climbs towards its final value and a negative margin saturates at the last MAC.
+    bulk = [(position, channel) for position in range(9) for channel in range(4, 64)]
+    positive = weights[:16]
+    negative = weights[16:]
+    for position, channel in bulk[-511:]:
+        positive[:, position, channel] = -128
+    for position, channel in bulk[-516:]:
+        negative[:, position, channel] = 127
+    positive[:, 4, 0:4] = (104, 1, 1, 127)
+    negative[:, 4, 0:4] = (20, -1, -1, -3)
+    return Layer(8, 4, out_w, out_h, weights, inputs)
+
+
+NEAR_LIMIT_CENTRE = 150
+INSIDE_MARGINS = (1, 2, 3, 7, 8, 15, 31, 63, 127, 128, 255, 299)
+
+
 def saturation():
     case = Case("saturation")
     layers = {}
@@ -543,7 +599,18 @@ def saturation():
     for key, layer in layers.items():
         case.place(layer.weight_image(bases[key[0]]))
         case.place(layer.input_image(inputs[key]))
+
+    # Near-limit sums: every PE column meets every margin once
+    count = len(INSIDE_MARGINS)
+    inside = near_limit_layer([[INSIDE_MARGINS[(4 * y + x // 4 + x % 4) % count] for x in range(16)]
+                               for y in range(3)])
+    limit = near_limit_layer([[0 if (x + x // 4) % 2 == 0 else -1 for x in range(8)]])
+    near_weights = WEIGHT_BASE + 0x1000
+    case.place(inside.weight_image(near_weights))
+    case.place(inside.input_image(INPUT_BASE + 0x400))
+    case.place(limit.input_image(INPUT_BASE + 0x800))
     case.begin()
+
     quant_value = quant(1, 16, 0)
     output = OUTPUT_BASE
     for in_groups in (7, 8):
@@ -557,6 +624,20 @@ def saturation():
             case.read(STATUS, expect=nce.DONE | nce.WVALID | (nce.SAT if saturated else 0))
             case.write(STATUS, nce.STATUS_W1C)
             output += 0x40
+
+    # Inside both limits, then exactly at them and one past them
+    quant_value = quant(1, 17, 0)
+    for layer, inputs_base, output, reload in ((inside, INPUT_BASE + 0x400, OUTPUT_BASE + 0x200, RELOAD),
+                                               (limit, INPUT_BASE + 0x800, OUTPUT_BASE + 0x400, 0)):
+        sums = layer.sums()
+        margins = np.concatenate([nce.ACC_MAX - sums[..., :16], sums[..., 16:] + nce.ACC_MAX], axis=-1)
+        if layer is inside:
+            assert sorted(set(margins.ravel().tolist())) == list(INSIDE_MARGINS)
+        else:
+            assert set(margins.ravel().tolist()) == {0}
+        case.run_job(PERF | reload, layer, near_weights, inputs_base, output, quant_value)
+        case.read(STATUS, expect=nce.DONE | nce.WVALID | (nce.SAT if layer is limit else 0))
+        case.write(STATUS, nce.STATUS_W1C)
     case.read(STATUS, expect=nce.WVALID)
     return case
 
@@ -574,11 +655,22 @@ def step_layer(in_groups, out_w, out_h):
 def step_index():
     single = step_layer(1, 8, 2)
     double = step_layer(2, 4, 1)
+
+    # Weight images of 576 words per partition, which reach the upper 512x64
+    rng = np.random.default_rng(41)
+    deep = {PERF: random_layer(rng, 4, 8, 4, 1), RED: random_layer(rng, 2, 8, 4, 1)}
+    deep_weights = {PERF: WEIGHT_BASE + 0x1000, RED: WEIGHT_BASE + 0x1A00}
+    deep_inputs = {PERF: SECOND_INPUT_BASE + 0x400, RED: SECOND_INPUT_BASE + 0x600}
+    deep_outputs = {PERF: OUTPUT_BASE + 0x800, RED: OUTPUT_BASE + 0xC00}
+
     case = Case("step_index")
     case.place(single.weight_image(WEIGHT_BASE))
     case.place(single.input_image(INPUT_BASE))
     case.place(double.weight_image(WEIGHT_BASE + 0x400))
     case.place(double.input_image(SECOND_INPUT_BASE))
+    for mode, layer in deep.items():
+        case.place(layer.weight_image(deep_weights[mode]))
+        case.place(layer.input_image(deep_inputs[mode]))
     case.begin()
     exact = quant(1, 3, 0)
     case.run_job(PERF | RELOAD, single, WEIGHT_BASE, INPUT_BASE, OUTPUT_BASE, exact)
@@ -588,6 +680,13 @@ def step_index():
     case.run_job(PERF | RELOAD, double, WEIGHT_BASE + 0x400, SECOND_INPUT_BASE, OUTPUT_BASE + 0x400,
                  quant(1, 4, -100))
     case.read(STATUS, expect=nce.DONE | nce.WVALID)
+
+    for mode, quant_value in ((PERF, quant(1, 11, 0)), (RED, quant(3, 12, 0))):
+        layer = deep[mode]
+        image = 36 * layer.in_groups * layer.out_groups // (1 if mode else 2)
+        assert image == 576
+        case.run_job(mode | RELOAD, layer, deep_weights[mode], deep_inputs[mode], deep_outputs[mode], quant_value)
+        case.read(STATUS, expect=nce.DONE | nce.WVALID | (nce.WMODE if mode else 0))
     return case
 
 
