@@ -2,9 +2,14 @@ set platform $::env(PLATFORM_DIR)
 set_thread_count 8
 
 # LIBRARIES
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# One corner a session, the slow one unless CORNER names another. The SRAMs
+# are characterised for their fast corner at -55 C, the cells at -40 C.
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set macro_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
 foreach macro $::env(MACROS) {
-  read_liberty $platform/lib/${macro}_slow_1p08V_125C.lib
+  read_liberty $platform/lib/${macro}_$macro_corner.lib
 }
 
 # DESIGN

@@ -7,12 +7,13 @@ OPENROAD ?= openroad
 
 nce_part_PLACE_DENSITY := 0.60
 nce_part_SCAN_CHAINS := 8
+CORNER := slow
 
 # Yosys's abc hangs where TMPDIR is long, and save_image needs Qt offscreen.
 FLOW_ENV = TMPDIR=/tmp QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$(USER) \
   FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)"
 
-.PHONY: kit nce_part-synth nce_top-synth nce_part-floorplan nce_part-gpl nce_part-place nce_part-check-withdrawn
+.PHONY: kit nce_part-synth nce_top-synth nce_part-floorplan nce_part-gpl nce_part-place nce_part-check-withdrawn nce_part-views
 
 # KIT
 # Every flow target depends on the stamp, so the kit script runs first in
@@ -48,7 +49,7 @@ define part_stage
 	mkdir -p $(PART)/logs $(PART)/reports
 	$(FLOW_ENV) LEVEL=nce_part BUILD_DIR=$(PART) SDC_FUNC=constraints/nce_part.func.sdc SDC_SHIFT=constraints/nce_part.shift.sdc \
 	  PLACE_DENSITY=$(nce_part_PLACE_DENSITY) SCAN_CHAINS=$(nce_part_SCAN_CHAINS) \
-	  STAGE_IN=$< STAGE_OUT=$@ \
+	  STAGE_IN=$< STAGE_OUT=$@ CORNER=$(CORNER) \
 	  $(OPENROAD) -no_init -no_splash -exit $(1) > $(PART)/logs/$(notdir $(basename $@)).log 2>&1 \
 	  || (tail -30 $(PART)/logs/$(notdir $(basename $@)).log; exit 1)
 endef
@@ -87,6 +88,23 @@ $(PART)/reports/place.png: $(PART)/6_place.odb flow/image.tcl
 nce_part-floorplan: $(PART)/4_pdn.odb
 nce_part-gpl: $(PART)/5_2_stitch.odb
 nce_part-place: $(PART)/6_place.odb $(PART)/reports/place.png nce_part-check-withdrawn
+
+# ABSTRACT VIEWS
+# The top reads these in place of the partition. Each corner's Liberty is
+# written in a session of its own with only that corner loaded.
+nce_part_VIEW_SOURCE := $(PART)/6_place.odb
+PART_VIEWS := $(PART)/views/nce_part.lef $(foreach corner,slow typ fast,$(PART)/views/nce_part_$(corner).lib)
+
+$(PART)/views/nce_part.lef: $(nce_part_VIEW_SOURCE) flow/abstract_lef.tcl
+	mkdir -p $(@D)
+	$(call part_stage,flow/abstract_lef.tcl)
+
+$(PART)/views/nce_part_%.lib: CORNER = $*
+$(PART)/views/nce_part_%.lib: $(nce_part_VIEW_SOURCE) flow/views.tcl $(PART_COMMON)
+	mkdir -p $(@D)
+	$(call part_stage,flow/views.tcl)
+
+nce_part-views: $(PART_VIEWS)
 
 # WITHDRAWN MACRO
 nce_part-check-withdrawn: $(KIT_STAMP) $(PART)/1_synth.v $(PART)/6_place.odb
