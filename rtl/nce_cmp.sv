@@ -26,6 +26,7 @@ module nce_cmp
   output logic [DRAIN_WIDTH-1:0] head_o [4],
 
   // VERDICT
+  output logic                   drained_o,                // last beat of partition 0, cycle L+19
   output logic                   mismatch_o,
   output logic                   commit_o
 );
@@ -121,6 +122,7 @@ module nce_cmp
   end
 
   // A stop in the commit cycle takes the commit back.
+  assign drained_o = valid_q[0] & ~drn_valid_i[0];
   assign mismatch_o = mismatch_q;
   assign commit_o = commit_q & run_i;
 

@@ -113,14 +113,21 @@ module nce_l1_if
   );
 
   // WRITE BUFFER
+  // A word chosen for the port leaves the buffer in the next cycle, so that
+  // the grant, late in the cycle, sets only one flop here.
   logic [WORD_WIDTH-1:0]    buffer [DEPTH];
   logic [$clog2(DEPTH)-1:0] write_pointer_q;
   logic [$clog2(DEPTH)-1:0] read_pointer_q;
   logic [$clog2(DEPTH):0]   count_q;
+  logic                     popped_q;
+  logic [$clog2(DEPTH)-1:0] read_pointer;
+  logic [$clog2(DEPTH):0]   count;
   logic                     choose;
   logic                     push;
   logic                     pop;
 
+  assign read_pointer = read_pointer_q + 4'(popped_q);
+  assign count = count_q - 5'(popped_q);
   assign choose = ~l1_req_o | l1_gnt_i;
   assign push = word_valid_i & ~flush_i;
   assign pop = choose & valid & write;
@@ -130,14 +137,17 @@ module nce_l1_if
       write_pointer_q <= '0;
       read_pointer_q <= '0;
       count_q <= '0;
+      popped_q <= 1'b0;
     end else if (flush_i) begin
       write_pointer_q <= '0;
       read_pointer_q <= '0;
       count_q <= '0;
+      popped_q <= 1'b0;
     end else begin
       write_pointer_q <= write_pointer_q + 4'(push);
-      read_pointer_q <= read_pointer_q + 4'(pop);
-      count_q <= count_q + 5'(push) - 5'(pop);
+      read_pointer_q <= read_pointer;
+      count_q <= count + 5'(push);
+      popped_q <= pop;
     end
   end
 
@@ -159,13 +169,13 @@ module nce_l1_if
     assign buffer[entry] = word_q;
   end
 
-  assign write_ready_o = count_q != '0;
+  assign write_ready_o = count != '0;
 
   // ENCODER
   logic [CODE_WIDTH-1:0] write_code;
 
   nce_hsiao_enc u_encoder (
-    .data_i (buffer[read_pointer_q]),
+    .data_i (buffer[read_pointer]),
     .code_o (write_code)
   );
 

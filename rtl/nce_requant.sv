@@ -7,6 +7,7 @@ module nce_requant
   input  logic                   test_clock_enable_i,
 
   // JOB
+  input  logic                   start_i,                  // half 0's drain is complete, cycle C-2
   input  logic                   commit_i,
   input  logic                   run_i,
   input  logic                   redundancy_i,
@@ -28,7 +29,9 @@ module nce_requant
   localparam logic signed [ACC_WIDTH-1:0] ACC_MAX = ACC_WIDTH'((1 << (ACC_WIDTH - 1)) - 1);
 
   // ENTRY ORDER
-  // Entry i reads partition 2h+q (performance) or q (redundancy), q = i[0].
+  // The drain buffer of half 0 is complete two cycles before the commit, and
+  // entry i is read in cycle C-2+i. A tile that fails its comparison is read
+  // all the same, but none of its results leaves the requantizer.
   logic       active_q;
   logic [3:0] entry_q;
   logic       reading;
@@ -36,8 +39,8 @@ module nce_requant
   logic [1:0] part;
   logic [3:0] entry_last;
 
-  assign reading = (commit_i | active_q) & run_i;
-  assign entry = commit_i ? 4'd0 : entry_q;
+  assign reading = (start_i | active_q) & run_i;
+  assign entry = start_i ? 4'd0 : entry_q;
   assign part = {~redundancy_i & entry[3], entry[0]};
   assign entry_last = redundancy_i ? 4'd7 : 4'd15;
   assign consume_o = reading ? 4'(1 << part) : 4'd0;
@@ -54,6 +57,49 @@ module nce_requant
     end
   end
 
+  // COMMIT
+  logic committed_q;
+  logic pass;
+
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      committed_q <= 1'b0;
+    end else if (!run_i || start_i) begin
+      committed_q <= 1'b0;
+    end else if (commit_i) begin
+      committed_q <= 1'b1;
+    end
+  end
+
+  assign pass = (commit_i | committed_q) & run_i;
+
+  // BEAT REGISTER
+  logic                   beat_valid_q;
+  logic                   beat_odd_q;
+  logic [DRAIN_WIDTH-1:0] beat_q;
+  logic                   beat_clock;
+
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      beat_valid_q <= 1'b0;
+      beat_odd_q <= 1'b0;
+    end else begin
+      beat_valid_q <= reading;
+      beat_odd_q <= entry[0];
+    end
+  end
+
+  nce_clock_gate u_beat_gate (
+    .clk_i         (clk_i),
+    .enable_i      (reading),
+    .test_enable_i (test_clock_enable_i),
+    .clk_o         (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
+    beat_q <= head_i[part];
+  end
+
   // MULTIPLY
   logic signed [ACC_WIDTH-1:0]     value [CHANNELS];
   logic signed [PRODUCT_WIDTH-1:0] product_q [CHANNELS];
@@ -66,7 +112,7 @@ module nce_requant
   always_comb begin
     saturated = 1'b0;
     for (int lane = 0; lane < CHANNELS; lane++) begin
-      value[lane] = head_i[part][ACC_WIDTH*lane +: ACC_WIDTH];
+      value[lane] = beat_q[ACC_WIDTH*lane +: ACC_WIDTH];
       saturated = saturated | (value[lane] == ACC_MAX) | (value[lane] == -ACC_MAX);
     end
   end
@@ -77,15 +123,15 @@ module nce_requant
       product_odd_q <= 1'b0;
       saturated_q <= 1'b0;
     end else begin
-      product_valid_q <= reading;
-      product_odd_q <= entry[0];
-      saturated_q <= reading & saturated;
+      product_valid_q <= beat_valid_q & run_i;
+      product_odd_q <= beat_odd_q;
+      saturated_q <= beat_valid_q & saturated;
     end
   end
 
   nce_clock_gate u_product_gate (
     .clk_i         (clk_i),
-    .enable_i      (reading),
+    .enable_i      (beat_valid_q),
     .test_enable_i (test_clock_enable_i),
     .clk_o         (product_clock)
   );
@@ -96,20 +142,19 @@ module nce_requant
     end
   end
 
-  // ROUND, SHIFT, OFFSET AND CLAMP
+  // SHIFT AND LIMIT
   // (2 * product) >>> SHIFT keeps one fraction bit, and adding it before a
   // last shift rounds half up. SHIFT = 0 gives the product itself. A value
   // outside 12 bits is clamped first, which leaves the INT8 result as it is.
   localparam logic signed [PRODUCT_WIDTH:0] LIMIT_HIGH = 2047;
   localparam logic signed [PRODUCT_WIDTH:0] LIMIT_LOW = -2048;
-  localparam logic signed [12:0] OUT_HIGH = 127;
-  localparam logic signed [12:0] OUT_LOW = -128;
 
   logic signed [PRODUCT_WIDTH:0] shifted [CHANNELS];
   logic signed [12:0]            limited [CHANNELS];
-  logic signed [12:0]            rounded [CHANNELS];
-  logic signed [12:0]            offset [CHANNELS];
-  logic [7:0]                    result [CHANNELS];
+  logic signed [12:0]            limited_q [CHANNELS];
+  logic                          limited_valid_q;
+  logic                          limited_odd_q;
+  logic                          limited_clock;
 
   always_comb begin
     for (int lane = 0; lane < CHANNELS; lane++) begin
@@ -121,7 +166,41 @@ module nce_requant
       end else begin
         limited[lane] = shifted[lane][12:0];
       end
-      rounded[lane] = (limited[lane] + 13'sd1) >>> 1;
+    end
+  end
+
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      limited_valid_q <= 1'b0;
+      limited_odd_q <= 1'b0;
+    end else begin
+      limited_valid_q <= product_valid_q & run_i;
+      limited_odd_q <= product_odd_q;
+    end
+  end
+
+  nce_clock_gate u_limited_gate (
+    .clk_i         (clk_i),
+    .enable_i      (product_valid_q),
+    .test_enable_i (test_clock_enable_i),
+    .clk_o         (limited_clock)
+  );
+
+  always_ff @(posedge limited_clock) begin
+    limited_q <= limited;
+  end
+
+  // ROUND, OFFSET AND CLAMP
+  localparam logic signed [12:0] OUT_HIGH = 127;
+  localparam logic signed [12:0] OUT_LOW = -128;
+
+  logic signed [12:0] rounded [CHANNELS];
+  logic signed [12:0] offset [CHANNELS];
+  logic [7:0]         result [CHANNELS];
+
+  always_comb begin
+    for (int lane = 0; lane < CHANNELS; lane++) begin
+      rounded[lane] = (limited_q[lane] + 13'sd1) >>> 1;
       offset[lane] = rounded[lane] + 13'(signed'(zero_point_i));
       if (offset[lane] > OUT_HIGH) begin
         result[lane] = 8'h7F;
@@ -140,7 +219,7 @@ module nce_requant
 
   nce_clock_gate u_low_gate (
     .clk_i         (clk_i),
-    .enable_i      (product_valid_q & ~product_odd_q),
+    .enable_i      (limited_valid_q & ~limited_odd_q),
     .test_enable_i (test_clock_enable_i),
     .clk_o         (low_clock)
   );
@@ -149,8 +228,8 @@ module nce_requant
     low_bytes_q <= {result[3], result[2], result[1], result[0]};
   end
 
-  assign word_valid_o = product_valid_q & product_odd_q & run_i;
+  assign word_valid_o = limited_valid_q & limited_odd_q & pass;
   assign word_o = {result[3], result[2], result[1], result[0], low_bytes_q};
-  assign saturated_o = saturated_q & run_i;
+  assign saturated_o = saturated_q & pass;
 
 endmodule

@@ -2,7 +2,7 @@
 module nce_stream
   import nce_pkg::*;
 #(
-  parameter int STATE_WIDTH = 180
+  parameter int STATE_WIDTH = 182
 ) (
   input  logic                   clk_i,
   input  logic                   rst_ni,
@@ -90,6 +90,8 @@ module nce_stream
     logic [28:0] fill_base;
     logic [1:0]  bank_owned;
     logic [1:0]  bank_complete;
+    logic        advance_write;         // the writer moves past the word chosen last
+    logic        advance_read;          // the loader moves past the read chosen last
     logic        presented;             // a request is on the port
     logic        presented_write;
     logic        presented_tile_end;
@@ -104,6 +106,7 @@ module nce_stream
   } state_t;
 
   state_t voted;
+  state_t arrived;
   state_t current;
   state_t state_q;
 
@@ -113,37 +116,146 @@ module nce_stream
   // The start pulse acts on the state of its own cycle, so that the first
   // read is chosen at its end.
   always_comb begin
-    current = voted;
+    arrived = voted;
     if (start_i) begin
-      current.busy = 1'b1;
-      current.stopping = 1'b0;
-      current.stop_replay = 1'b0;
-      current.load = reload_i ? LOAD_WEIGHTS : LOAD_FILL;
-      current.read_address = reload_i ? waddr_i : iaddr_i;
-      current.local_address = '0;
-      current.block_count = '0;
-      current.block_odd = 1'b0;
-      current.block_group = '0;
-      current.block_base = '0;
-      current.fill_row = '0;
-      current.fill_started = 1'b0;
-      current.fill_base = iaddr_i;
-      current.bank_owned = '0;
-      current.bank_complete = '0;
-      current.presented = 1'b0;
-      current.presented_write = 1'b0;
-      current.presented_tile_end = 1'b0;
-      current.presented_job_end = 1'b0;
-      current.write_address = oaddr_i;
-      current.word = '0;
-      current.write_pixel_group = '0;
-      current.write_pair = '0;
-      current.write_row = '0;
-      current.unwritten = '0;
-      current.replays = '0;
+      arrived.busy = 1'b1;
+      arrived.stopping = 1'b0;
+      arrived.stop_replay = 1'b0;
+      arrived.load = reload_i ? LOAD_WEIGHTS : LOAD_FILL;
+      arrived.read_address = reload_i ? waddr_i : iaddr_i;
+      arrived.local_address = '0;
+      arrived.block_count = '0;
+      arrived.block_odd = 1'b0;
+      arrived.block_group = '0;
+      arrived.block_base = '0;
+      arrived.fill_row = '0;
+      arrived.fill_started = 1'b0;
+      arrived.fill_base = iaddr_i;
+      arrived.bank_owned = '0;
+      arrived.bank_complete = '0;
+      arrived.advance_write = 1'b0;
+      arrived.advance_read = 1'b0;
+      arrived.presented = 1'b0;
+      arrived.presented_write = 1'b0;
+      arrived.presented_tile_end = 1'b0;
+      arrived.presented_job_end = 1'b0;
+      arrived.write_address = oaddr_i;
+      arrived.word = '0;
+      arrived.write_pixel_group = '0;
+      arrived.write_pair = '0;
+      arrived.write_row = '0;
+      arrived.unwritten = '0;
+      arrived.replays = '0;
       if (reload_i) begin
-        current.weights_valid = 1'b0;
+        arrived.weights_valid = 1'b0;
       end
+    end
+  end
+
+  // WRITER
+  // The output words of a tile follow one another by a few fixed address
+  // steps, so a single adder walks them.
+  logic        arrived_tile_end;
+  logic [15:0] write_step;
+  state_t      written;
+
+  assign arrived_tile_end = arrived.word == (redundancy_i ? 3'd3 : 3'd7);
+
+  always_comb begin
+    written = arrived;
+    written.word = arrived.word + 3'd1;
+    if (arrived.word[1:0] != 2'd3) begin
+      write_step = pixel_step_i;
+    end else if (!arrived_tile_end) begin
+      write_step = half_step_i;
+    end else begin
+      written.word = '0;
+      if (arrived.write_pixel_group != pixel_group_last_i) begin
+        written.write_pixel_group = arrived.write_pixel_group + 6'd1;
+        write_step = tile_step_i;
+      end else begin
+        written.write_pixel_group = '0;
+        if (arrived.write_pair != pair_last_i) begin
+          written.write_pair = arrived.write_pair + 8'd1;
+          write_step = pair_step_i;
+        end else begin
+          written.write_pair = '0;
+          written.write_row = arrived.write_row + 8'd1;
+          write_step = 16'd1;
+        end
+      end
+    end
+    written.write_address = arrived.write_address + 29'(signed'(write_step));
+  end
+
+  // LOADER
+  logic   arrived_weights_last;
+  logic   arrived_fill_last;
+  state_t loaded;
+
+  assign arrived_weights_last = (arrived.block_group == out_group_last_i)
+                              & arrived.block_odd
+                              & (arrived.block_count == block_last_i);
+  assign arrived_fill_last = arrived.local_address == fill_last_i;
+
+  always_comb begin
+    loaded = arrived;
+    loaded.read_address = arrived.read_address + 29'd1;
+    loaded.local_address = arrived.local_address + 10'd1;
+    if (arrived.load == LOAD_WEIGHTS) begin
+      // Each block of 36 * IN_GROUPS words goes to the even and then to the
+      // odd partition at the same addresses.
+      if (arrived.block_count != block_last_i) begin
+        loaded.block_count = arrived.block_count + 10'd1;
+      end else begin
+        loaded.block_count = '0;
+        loaded.block_odd = ~arrived.block_odd;
+        if (!arrived.block_odd) begin
+          loaded.local_address = arrived.block_base;
+        end else begin
+          loaded.block_group = arrived.block_group + 8'd1;
+          if (redundancy_i || arrived.block_group[0]) begin
+            loaded.block_base = arrived.local_address + 10'd1;
+          end else begin
+            loaded.local_address = arrived.block_base;
+          end
+        end
+      end
+      if (arrived_weights_last) begin
+        loaded.load = LOAD_FILL;
+        loaded.read_address = arrived.fill_base;
+        loaded.local_address = '0;
+      end
+    end else begin
+      // The fill of the next row starts where this one reads input row 1.
+      loaded.fill_started = 1'b1;
+      loaded.bank_owned[arrived.fill_row[0]] = 1'b1;
+      if (arrived.local_address == row_words_i) begin
+        loaded.fill_base = arrived.read_address;
+      end
+      if (arrived_fill_last) begin
+        loaded.fill_started = 1'b0;
+        loaded.local_address = '0;
+        if (arrived.fill_row == row_last_i) begin
+          loaded.load = LOAD_NONE;
+        end else begin
+          loaded.fill_row = arrived.fill_row + 8'd1;
+          loaded.read_address = arrived.fill_base;
+        end
+      end
+    end
+  end
+
+  // POSITION
+  // A request chosen at the end of a cycle moves the writer or the loader on
+  // in the next cycle, so that the grant selects only a few state bits.
+  always_comb begin
+    current = arrived;
+    if (arrived.advance_write) begin
+      current = written;
+    end
+    if (arrived.advance_read) begin
+      current = loaded;
     end
   end
 
@@ -162,55 +274,21 @@ module nce_stream
   assign stop_end = halted & ~current.presented;
   assign stop_cause_replay = current.stopping ? current.stop_replay : ~ue_i;
 
-  // WRITER
-  // The output words of a tile follow one another by a few fixed address
-  // steps, so a single adder walks them.
-  logic        tile_end;
-  logic        job_end;
-  logic [15:0] write_step;
+  // REQUEST CHOICE
+  logic tile_end;
+  logic job_end;
+  logic fill_bank;
+  logic fill_may_run;
+  logic read_ready;
+  logic weights_last;
+  logic fill_last;
+  logic request_valid;
 
   assign tile_end = current.word == (redundancy_i ? 3'd3 : 3'd7);
   assign job_end = tile_end
                  & (current.write_pixel_group == pixel_group_last_i)
                  & (current.write_pair == pair_last_i)
                  & (current.write_row == row_last_i);
-
-  state_t written;
-
-  always_comb begin
-    written = current;
-    written.word = current.word + 3'd1;
-    if (current.word[1:0] != 2'd3) begin
-      write_step = pixel_step_i;
-    end else if (!tile_end) begin
-      write_step = half_step_i;
-    end else begin
-      written.word = '0;
-      if (current.write_pixel_group != pixel_group_last_i) begin
-        written.write_pixel_group = current.write_pixel_group + 6'd1;
-        write_step = tile_step_i;
-      end else begin
-        written.write_pixel_group = '0;
-        if (current.write_pair != pair_last_i) begin
-          written.write_pair = current.write_pair + 8'd1;
-          write_step = pair_step_i;
-        end else begin
-          written.write_pair = '0;
-          written.write_row = current.write_row + 8'd1;
-          write_step = 16'd1;
-        end
-      end
-    end
-    written.write_address = current.write_address + 29'(signed'(write_step));
-  end
-
-  // LOADER
-  logic fill_bank;
-  logic fill_may_run;
-  logic read_ready;
-  logic weights_last;
-  logic fill_last;
-
   assign fill_bank = current.fill_row[0];
   assign fill_may_run = current.fill_started | ~current.bank_owned[fill_bank];
   assign read_ready = (current.load == LOAD_WEIGHTS) | ((current.load == LOAD_FILL) & fill_may_run);
@@ -218,59 +296,6 @@ module nce_stream
                       & current.block_odd
                       & (current.block_count == block_last_i);
   assign fill_last = current.local_address == fill_last_i;
-
-  state_t loaded;
-
-  always_comb begin
-    loaded = current;
-    loaded.read_address = current.read_address + 29'd1;
-    loaded.local_address = current.local_address + 10'd1;
-    if (current.load == LOAD_WEIGHTS) begin
-      // Each block of 36 * IN_GROUPS words goes to the even and then to the
-      // odd partition at the same addresses.
-      if (current.block_count != block_last_i) begin
-        loaded.block_count = current.block_count + 10'd1;
-      end else begin
-        loaded.block_count = '0;
-        loaded.block_odd = ~current.block_odd;
-        if (!current.block_odd) begin
-          loaded.local_address = current.block_base;
-        end else begin
-          loaded.block_group = current.block_group + 8'd1;
-          if (redundancy_i || current.block_group[0]) begin
-            loaded.block_base = current.local_address + 10'd1;
-          end else begin
-            loaded.local_address = current.block_base;
-          end
-        end
-      end
-      if (weights_last) begin
-        loaded.load = LOAD_FILL;
-        loaded.read_address = current.fill_base;
-        loaded.local_address = '0;
-      end
-    end else begin
-      // The fill of the next row starts where this one reads input row 1.
-      loaded.fill_started = 1'b1;
-      loaded.bank_owned[fill_bank] = 1'b1;
-      if (current.local_address == row_words_i) begin
-        loaded.fill_base = current.read_address;
-      end
-      if (fill_last) begin
-        loaded.fill_started = 1'b0;
-        loaded.local_address = '0;
-        if (current.fill_row == row_last_i) begin
-          loaded.load = LOAD_NONE;
-        end else begin
-          loaded.fill_row = current.fill_row + 8'd1;
-          loaded.read_address = current.fill_base;
-        end
-      end
-    end
-  end
-
-  // REQUEST CHOICE
-  logic request_valid;
 
   assign request_valid = current.busy & ~halted & (write_ready_i | read_ready);
 
@@ -294,8 +319,11 @@ module nce_stream
     next = current;
 
     // A request is chosen whenever the port is free or its request is granted.
+    next.advance_write = 1'b0;
+    next.advance_read = 1'b0;
     if (!current.presented || gnt_i) begin
-      next = request_valid ? (write_ready_i ? written : loaded) : current;
+      next.advance_write = request_valid & write_ready_i;
+      next.advance_read = request_valid & ~write_ready_i;
       next.presented = request_valid;
       next.presented_write = write_ready_i;
       next.presented_tile_end = tile_end;

@@ -42,7 +42,7 @@ module nce_top
 );
 
   localparam int AGU_STATE_WIDTH = 132;
-  localparam int STREAM_STATE_WIDTH = 180;
+  localparam int STREAM_STATE_WIDTH = 182;
 
   // TEST
   // Every clock gate takes this net on SCE, the inferred ones included. The
@@ -789,6 +789,7 @@ module nce_top
   // COMPARATOR
   logic [3:0]             consume;
   logic [DRAIN_WIDTH-1:0] head [4];
+  logic                   drained;
 
   nce_cmp u_cmp (
     .clk_i               (clk_i),
@@ -805,6 +806,7 @@ module nce_top
     .diag_used_o         (diag_used),
     .consume_i           (consume),
     .head_o              (head),
+    .drained_o           (drained),
     .mismatch_o          (mismatch),
     .commit_o            (commit)
   );
@@ -814,6 +816,7 @@ module nce_top
     .clk_i               (clk_i),
     .rst_ni              (core_rst_n),
     .test_clock_enable_i (test_clock_enable),
+    .start_i             (drained),
     .commit_i            (commit),
     .run_i               (run),
     .redundancy_i        (redundancy),
