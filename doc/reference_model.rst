@@ -184,11 +184,13 @@ Runs
      - the same layer in redundancy mode, ``PERF_CYCLES`` 18,432, figure 8.00
      - 19,186
    * - ``ecc``
-     - single-bit errors in three weight and two input words (data and check
-       bits) corrected and counted in both modes, then a double-bit input error
-       that stops a job with ``ERR_UE`` after two committed tiles, counters
-       read and cleared
-     - 2,597
+     - single-bit errors at all 72 bit positions in the weights of each
+       partition and over the 72 input words, corrected and counted in both
+       modes, with one error per weight read slot so that no two weight
+       decoders report in one cycle. Then a double-bit input error stops a job
+       with ``ERR_UE`` after four committed tiles, and the counters are read
+       and cleared
+     - 6,274
    * - ``replay``
      - ``DIAG`` flips in tile 0, in the last tile of bank 0's first row (tile 3)
        and in the last tile of the job, timed from the model's schedule; exact
@@ -200,13 +202,20 @@ Runs
      - 944
    * - ``saturation``
      - 56 and 64 input channels with operands +127 and -128 in all four sign
-       pairs; 8,257,536 exact, saturation both ways, ``SAT`` read
-     - 5,697
+       pairs; 8,257,536 exact, saturation both ways, ``SAT`` read. Then sums
+       built from products of 16,384 and -16,256 bring every PE to margins of
+       1 to 299 inside both limits (``SAT`` 0), and then exactly to both limits
+       and one past them (``SAT`` 1). Last, 128 tiles each take a single PE one
+       past a limit, every PE once per sign, with ``SAT`` read and cleared
+       after each commit
+     - 99,930
    * - ``step_index``
      - weights 1 and activation bytes equal to the step index of the first
        tile's column 0, (3y + x) * ``IN_GROUPS`` + g, in both modes and with 1
-       and 2 input groups
-     - 2,242
+       and 2 input groups. Then weight images of 576 words per partition, which
+       reach the upper 512 x 64 macro, in both modes (``IN_GROUPS`` 4 and
+       ``OUT_GROUPS`` 8 in performance mode, 2 and 8 in redundancy mode)
+     - 8,452
    * - ``mode_refusal``
      - ``ERR_MODE`` with no resident weights and for both mode changes, no
        request and no fault pulse; START, ``CTRL``, ``DIMS`` and ``OADDR``
@@ -217,7 +226,7 @@ Runs
        handshake, resets at five points within a cycle that presents a write,
        accesses one cycle before and in the first cycle after the reset view
        clears, a request already high when the reset ends, then a clean job
-     - 4,564
+     - 4,456
    * - ``apb_reset``
      - ``presetn_i`` pulses during a job: a write cut before its request rises
        (no effect), a write cut after the core performed it (one effect), and
@@ -236,7 +245,7 @@ Runs
        that sets them
      - 3,143
 
-The twelve runs total 55,764 core cycles.
+The twelve runs total 159,776 core cycles.
 
 Limits
 ------
@@ -247,10 +256,14 @@ Limits
 - Every reset change keeps at least 200 ps from each clock edge, sample point
   and drive point, so no case depends on the order of simultaneous events in
   the simulator.
-- The ``DIAG`` writes of ``replay`` and the two meeting cases of ``registers``
-  are timed from the model's own schedule. A design whose schedule differs
-  fails these runs rather than testing something else, since the bench also
-  checks every cycle of the trace.
+- The ``DIAG`` writes of ``replay``, the two meeting cases of ``registers`` and
+  the ``STATUS`` reads between the tiles of ``saturation`` are timed from the
+  model's own schedule. A design whose schedule differs fails these runs
+  rather than testing something else, since the bench also checks every cycle
+  of the trace.
+- In ``ecc`` an activation event can share a cycle with a weight event, and
+  the counters count cycles, so those cycles don't tell the activation decoder
+  from a weight decoder.
 - The model computes a tile's sums in one step at its last issue, so a fault in
   the operand registers shows only in the drained results, as it does at the
   ports.

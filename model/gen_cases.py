@@ -542,12 +542,18 @@ def replay_limit():
     return case
 
 
-def near_limit_layer(margins):
+def direction(index):
+    angle = 2 * np.pi * index / 32
+    return int(round(120 * np.cos(angle))), int(round(120 * np.sin(angle)))
+
+
+def near_limit_layer(margins, aims=None):
     """Sums of +-(2^23 - 1) minus a margin, built from products of 16384 and -16256.
 
     Output channels 0 to 15 (group pair 0) approach the positive limit and 16 to 31
-    (group pair 1) the negative one, so every PE meets both. Pixel (y, x) of either
-    kind lands margins[y][x] inside its limit, or outside it for a negative margin.
+    (group pair 1) the negative one, so every PE meets both. Output channel c lands
+    margins[y][x] - dot(DIRECTIONS[c], aims[y][x]) inside its limit, or outside it
+    where that is negative.
     """
     out_h, out_w = len(margins), len(margins[0])
     weights = np.zeros((32, 9, 64), dtype=np.int64)
@@ -556,31 +562,58 @@ def near_limit_layer(margins):
     # Uniform inputs: unit, coarse and bulk channels
     inputs[:, :, 0] = 1
     inputs[:, :, 3] = 127
-    inputs[:, :, 4:] = -128
+    inputs[:, :, 6:] = -128
 
-    # Tuning inputs, read only at the kernel centre
+    # Trim and aim inputs, read only at the kernel centre
     for y in range(out_h):
         for x in range(out_w):
-            tuning = NEAR_LIMIT_CENTRE - margins[y][x]
-            inputs[y + 1, x + 1, 1] = tuning // 2
-            inputs[y + 1, x + 1, 2] = tuning - tuning // 2
+            trim = NEAR_LIMIT_MARGIN - margins[y][x]
+            coarse = int(round(trim / 127))
+            inputs[y + 1, x + 1, 1:3] = (coarse, trim - 127 * coarse)
+            if aims is not None:
+                inputs[y + 1, x + 1, 4:6] = aims[y][x]
 
     # Bulk products fill the last slots of the MAC order, so the running sum only
     # climbs towards its final value and a negative margin saturates at the last MAC.
-    bulk = [(position, channel) for position in range(9) for channel in range(4, 64)]
+    bulk = [(position, channel) for position in range(9) for channel in range(6, 64)]
     positive = weights[:16]
     negative = weights[16:]
     for position, channel in bulk[-511:]:
         positive[:, position, channel] = -128
     for position, channel in bulk[-516:]:
         negative[:, position, channel] = 127
-    positive[:, 4, 0:4] = (104, 1, 1, 127)
-    negative[:, 4, 0:4] = (20, -1, -1, -3)
+    positive[:, 4, 0:4] = (104, 127, 1, 127)
+    negative[:, 4, 0:4] = (20, -127, -1, -3)
+    for channel in range(32):
+        sign = 1 if channel < 16 else -1
+        weights[channel, 4, 4:6] = [sign * value for value in DIRECTIONS[channel]]
     return Layer(8, 4, out_w, out_h, weights, inputs)
 
 
-NEAR_LIMIT_CENTRE = 150
+NEAR_LIMIT_MARGIN = 150
 INSIDE_MARGINS = (1, 2, 3, 7, 8, 15, 31, 63, 127, 128, 255, 299)
+DIRECTIONS = [direction(channel) for channel in range(32)]   # aim weights of the 32 output channels
+
+
+def single_limit_layer():
+    """Tiles that each take exactly one PE one step past a limit.
+
+    Pixel group n = 8y + xg aims at PE column n // 16 of output channel n mod 16
+    in its positive tile and at column n // 16 + 1 of channel 16 + n mod 16 in its
+    negative tile. The aimed channel's dot product leads all 31 others.
+    """
+    margins = [[NEAR_LIMIT_MARGIN] * 32 for _ in range(8)]
+    aims = [[(0, 0)] * 32 for _ in range(8)]
+    for group in range(64):
+        y, pixel_group = divmod(group, 8)
+        for channel, column in ((group % 16, group // 16), (16 + group % 16, (group // 16 + 1) % 4)):
+            aim = DIRECTIONS[channel]
+            dots = [int(np.dot(aim, other)) for other in DIRECTIONS]
+            assert all(dots[channel] - dot >= 2 for index, dot in enumerate(dots) if index != channel)
+            x = 4 * pixel_group + column
+            margins[y][x] = dots[channel] - 1
+            aims[y][x] = aim
+    return near_limit_layer(margins, aims)
 
 
 def saturation():
@@ -605,10 +638,12 @@ def saturation():
     inside = near_limit_layer([[INSIDE_MARGINS[(4 * y + x // 4 + x % 4) % count] for x in range(16)]
                                for y in range(3)])
     limit = near_limit_layer([[0 if (x + x // 4) % 2 == 0 else -1 for x in range(8)]])
+    single = single_limit_layer()
     near_weights = WEIGHT_BASE + 0x1000
+    near_inputs = {inside: INPUT_BASE + 0x400, limit: INPUT_BASE + 0x800, single: INPUT_BASE + 0xC00}
     case.place(inside.weight_image(near_weights))
-    case.place(inside.input_image(INPUT_BASE + 0x400))
-    case.place(limit.input_image(INPUT_BASE + 0x800))
+    for layer, base in near_inputs.items():
+        case.place(layer.input_image(base))
     case.begin()
 
     quant_value = quant(1, 16, 0)
@@ -627,17 +662,34 @@ def saturation():
 
     # Inside both limits, then exactly at them and one past them
     quant_value = quant(1, 17, 0)
-    for layer, inputs_base, output, reload in ((inside, INPUT_BASE + 0x400, OUTPUT_BASE + 0x200, RELOAD),
-                                               (limit, INPUT_BASE + 0x800, OUTPUT_BASE + 0x400, 0)):
+    for layer, output, reload in ((inside, OUTPUT_BASE + 0x200, RELOAD), (limit, OUTPUT_BASE + 0x400, 0)):
         sums = layer.sums()
         margins = np.concatenate([nce.ACC_MAX - sums[..., :16], sums[..., 16:] + nce.ACC_MAX], axis=-1)
         if layer is inside:
             assert sorted(set(margins.ravel().tolist())) == list(INSIDE_MARGINS)
         else:
             assert set(margins.ravel().tolist()) == {0}
-        case.run_job(PERF | reload, layer, near_weights, inputs_base, output, quant_value)
+        case.run_job(PERF | reload, layer, near_weights, near_inputs[layer], output, quant_value)
         case.read(STATUS, expect=nce.DONE | nce.WVALID | (nce.SAT if layer is limit else 0))
         case.write(STATUS, nce.STATUS_W1C)
+
+    # One PE past a limit per tile, SAT read and cleared after each commit
+    sums = single.sums()
+    assert (np.abs(sums) == nce.ACC_MAX).sum() == 128
+    engine = case.sim.engine
+    case.configure(PERF, single, near_weights, near_inputs[single], OUTPUT_BASE + 0x800, quant_value)
+    case.start()
+    settle = nce.SAT_VISIBLE + nce.ENTRY_CYCLES * 7
+    for tile in range(127):
+        case.sim.run_until(lambda: engine.job.committed > tile)
+        case.wait_core(case.sim.core_cycle + settle)
+        case.read(STATUS, expect=nce.BUSY | nce.SAT | nce.WVALID)
+        case.write(STATUS, nce.SAT)
+        assert engine.job.committed == tile + 1
+    case.wait_job()
+    case.check_outputs(single, OUTPUT_BASE + 0x800, quant_value)
+    case.read(STATUS, expect=nce.DONE | nce.SAT | nce.WVALID)
+    case.write(STATUS, nce.STATUS_W1C)
     case.read(STATUS, expect=nce.WVALID)
     return case
 
