@@ -21,8 +21,8 @@ module nce_abuf
 
   // LAUNCH REGISTERS OF HALF 0 AND HALF 1
   output logic [1:0]            act_load_o,
-  output logic [1:0]            act_col_o [2],
-  output logic [WORD_WIDTH-1:0] act_data_o [2],
+  output logic [1:0][1:0]            act_col_o,
+  output logic [1:0][WORD_WIDTH-1:0] act_data_o,
   output logic                  corrected_o,
   output logic                  uncorrectable_o
 );
@@ -246,13 +246,16 @@ module nce_abuf
   end
 
   for (genvar half = 0; half < 2; half++) begin : gen_launch
+    logic            launch;
     logic            launch_clock;
     logic [1:0]      column_q;
     logic [63:0]     data_q;
 
+    assign launch = capture_valid_q & (capture_half_q == half);
+
     nce_clock_gate u_gate (
       .clk_i         (clk_i),
-      .enable_i      (capture_valid_q & (capture_half_q == half)),
+      .enable_i      (launch),
       .test_enable_i (test_clock_enable_i),
       .clk_o         (launch_clock)
     );

@@ -159,7 +159,11 @@ module nce_agu #(
     // The finished tile waits for its comparison, and its start is kept for a replay.
     if (tile_end) begin
       advanced = begin_tile(advanced, successor);
-      advanced.phase = last_tile ? PHASE_IDLE : PHASE_WAIT;
+      if (last_tile) begin
+        advanced.phase = PHASE_IDLE;
+      end else begin
+        advanced.phase = PHASE_WAIT;
+      end
       advanced.draining = 1'b1;
       advanced.drain_tile = state.tile;
     end
@@ -176,7 +180,7 @@ module nce_agu #(
   assign buffer_ready = (unwritten_i == 2'd0) | ((unwritten_i == 2'd1) & ~state.draining);
 
   always_comb begin
-    unique case (state.phase)
+    case (state.phase)
       PHASE_RUN: issue = ~state.gap;
       PHASE_WAIT: issue = ~state.gap & bank_ready & buffer_ready;
       PHASE_RESTART: issue = 1'b1;

@@ -115,7 +115,7 @@ module nce_l1_if
   // WRITE BUFFER
   // A word chosen for the port leaves the buffer in the next cycle, so that
   // the grant, late in the cycle, sets only one flop here.
-  logic [WORD_WIDTH-1:0]    buffer [DEPTH];
+  logic [DEPTH*WORD_WIDTH-1:0] buffer;         // entry e in bits 64e+63 to 64e
   logic [$clog2(DEPTH)-1:0] write_pointer_q;
   logic [$clog2(DEPTH)-1:0] read_pointer_q;
   logic [$clog2(DEPTH):0]   count_q;
@@ -151,22 +151,25 @@ module nce_l1_if
     end
   end
 
-  for (genvar entry = 0; entry < DEPTH; entry++) begin : gen_entry
-    logic                  entry_clock;
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : gen_slot
+    logic                  slot_load;
+    logic                  slot_clock;
     logic [WORD_WIDTH-1:0] word_q;
+
+    assign slot_load = push & (write_pointer_q == slot);
 
     nce_clock_gate u_gate (
       .clk_i         (clk_i),
-      .enable_i      (push & (write_pointer_q == entry)),
+      .enable_i      (slot_load),
       .test_enable_i (test_clock_enable_i),
-      .clk_o         (entry_clock)
+      .clk_o         (slot_clock)
     );
 
-    always_ff @(posedge entry_clock) begin
+    always_ff @(posedge slot_clock) begin
       word_q <= word_i;
     end
 
-    assign buffer[entry] = word_q;
+    assign buffer[WORD_WIDTH*slot +: WORD_WIDTH] = word_q;
   end
 
   assign write_ready_o = count != '0;
@@ -175,7 +178,7 @@ module nce_l1_if
   logic [CODE_WIDTH-1:0] write_code;
 
   nce_hsiao_enc u_encoder (
-    .data_i (buffer[read_pointer]),
+    .data_i (buffer[WORD_WIDTH*read_pointer +: WORD_WIDTH]),
     .code_o (write_code)
   );
 

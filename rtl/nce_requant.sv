@@ -138,7 +138,7 @@ module nce_requant
 
   always_ff @(posedge product_clock) begin
     for (int lane = 0; lane < CHANNELS; lane++) begin
-      product_q[lane] <= value[lane] * $signed({1'b0, scale_i});
+      product_q[lane] <= $signed({1'b0, scale_i}) * value[lane];
     end
   end
 
@@ -187,7 +187,9 @@ module nce_requant
   );
 
   always_ff @(posedge limited_clock) begin
-    limited_q <= limited;
+    for (int lane = 0; lane < CHANNELS; lane++) begin
+      limited_q[lane] <= limited[lane];
+    end
   end
 
   // ROUND, OFFSET AND CLAMP

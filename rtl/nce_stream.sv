@@ -121,7 +121,11 @@ module nce_stream
       arrived.busy = 1'b1;
       arrived.stopping = 1'b0;
       arrived.stop_replay = 1'b0;
-      arrived.load = reload_i ? LOAD_WEIGHTS : LOAD_FILL;
+      if (reload_i) begin
+        arrived.load = LOAD_WEIGHTS;
+      end else begin
+        arrived.load = LOAD_FILL;
+      end
       arrived.read_address = reload_i ? waddr_i : iaddr_i;
       arrived.local_address = '0;
       arrived.block_count = '0;
@@ -229,7 +233,7 @@ module nce_stream
     end else begin
       // The fill of the next row starts where this one reads input row 1.
       loaded.fill_started = 1'b1;
-      loaded.bank_owned[arrived.fill_row[0]] = 1'b1;
+      loaded.bank_owned = arrived.bank_owned | (arrived.fill_row[0] ? 2'b10 : 2'b01);
       if (arrived.local_address == row_words_i) begin
         loaded.fill_base = arrived.read_address;
       end
@@ -290,7 +294,7 @@ module nce_stream
                  & (current.write_pair == pair_last_i)
                  & (current.write_row == row_last_i);
   assign fill_bank = current.fill_row[0];
-  assign fill_may_run = current.fill_started | ~current.bank_owned[fill_bank];
+  assign fill_may_run = current.fill_started | ~(fill_bank ? current.bank_owned[1] : current.bank_owned[0]);
   assign read_ready = (current.load == LOAD_WEIGHTS) | ((current.load == LOAD_FILL) & fill_may_run);
   assign weights_last = (current.block_group == out_group_last_i)
                       & current.block_odd
@@ -341,15 +345,15 @@ module nce_stream
     if (commit_i) begin
       next.replays = '0;
       if (drain_row_end_i) begin
-        next.bank_owned[drain_bank_i] = 1'b0;
-        next.bank_complete[drain_bank_i] = 1'b0;
+        next.bank_owned = next.bank_owned & (drain_bank_i ? 2'b01 : 2'b10);
+        next.bank_complete = next.bank_complete & (drain_bank_i ? 2'b01 : 2'b10);
       end
     end else if (mismatch_i) begin
       next.replays = current.replays + 2'd1;
     end
 
     if (fill_done_i) begin
-      next.bank_complete[fill_done_bank_i] = 1'b1;
+      next.bank_complete = next.bank_complete | (fill_done_bank_i ? 2'b10 : 2'b01);
     end
 
     // WVALID follows the write of the last weight word by one cycle

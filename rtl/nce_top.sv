@@ -656,8 +656,8 @@ module nce_top
 
   // ACTIVATION BUFFER
   logic [1:0]            act_load;
-  logic [1:0]            act_col [2];
-  logic [WORD_WIDTH-1:0] act_data [2];
+  logic [1:0][1:0]            act_col;
+  logic [1:0][WORD_WIDTH-1:0] act_data;
   logic                  act_ce;
   logic                  act_ue;
 
