@@ -2,9 +2,10 @@ source $::env(FLOW_DIR)/open.tcl
 
 # OUTLINE
 # The partition outline is fixed here alone. The core margins are whole
-# multiples of the site width and of the row height.
+# multiples of the site width and of the row height. The core holds 304 rows,
+# which puts the placed cells and macros at 52% of it.
 set die_width 1150.08
-set die_height 1100.40
+set die_height 1171.80
 set margin_x 10.08
 set margin_y 11.34
 initialize_floorplan -site CoreSite \
