@@ -17,5 +17,6 @@ report_tns -digits 3
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_design_area
+puts "instances: [llength [[ord::get_db_block] getInsts]]"
 
 write_db $::env(STAGE_OUT)

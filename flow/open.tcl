@@ -50,9 +50,11 @@ set_multicycle_path 3 -hold -from $test_controls
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # PARASITICS AND LAYERS
-# The netlist has no tracks yet: the floorplan sets its layers once it makes them.
+# The netlist has no tracks yet: the floorplan sets its layers once it makes
+# them. A partition routes up to Metal5, unless TOP_ROUTING_LAYER names another.
 source $platform/setRC.tcl
+set top_routing_layer [expr {[info exists ::env(TOP_ROUTING_LAYER)] ? $::env(TOP_ROUTING_LAYER) : "Metal5"}]
 if {!$from_netlist} {
-  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-  set_global_routing_layer_adjustment Metal2-Metal5 0.3
+  set_routing_layers -signal Metal2-$top_routing_layer -clock Metal2-$top_routing_layer
+  set_global_routing_layer_adjustment Metal2-$top_routing_layer 0.3
 }

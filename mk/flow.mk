@@ -13,7 +13,7 @@ CORNER := slow
 FLOW_ENV = TMPDIR=/tmp QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$(USER) \
   FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)"
 
-.PHONY: kit nce_part-synth nce_top-synth nce_part-floorplan nce_part-gpl nce_part-place nce_part-check-withdrawn nce_part-views
+.PHONY: kit nce_part-synth nce_top-synth nce_part-floorplan nce_part-gpl nce_part-place nce_part-check-withdrawn nce_part-grt nce_part-views
 
 # KIT
 # Every flow target depends on the stamp, so the kit script runs first in
@@ -80,7 +80,11 @@ $(PART)/5_3_resized.odb: $(PART)/5_2_stitch.odb flow/repair_design.tcl $(PART_CO
 
 $(PART)/6_place.odb: $(PART)/5_3_resized.odb flow/detail_place.tcl $(PART_COMMON)
 	$(call part_stage,flow/detail_place.tcl)
-	grep -E "^(wns|tns|worst slack|Design area)" $(PART)/logs/6_place.log
+	grep -E "^(wns|tns|worst slack|Design area|instances)" $(PART)/logs/6_place.log
+
+$(PART)/7_grt.odb: $(PART)/6_place.odb flow/global_route.tcl $(PART_COMMON)
+	$(call part_stage,flow/global_route.tcl)
+	grep -E "^(Total  |wns|tns|worst slack|Design area|instances)" $(PART)/logs/7_grt.log
 
 $(PART)/reports/place.png: $(PART)/6_place.odb flow/image.tcl
 	$(call part_stage,flow/image.tcl)
@@ -88,11 +92,13 @@ $(PART)/reports/place.png: $(PART)/6_place.odb flow/image.tcl
 nce_part-floorplan: $(PART)/4_pdn.odb
 nce_part-gpl: $(PART)/5_2_stitch.odb
 nce_part-place: $(PART)/6_place.odb $(PART)/reports/place.png nce_part-check-withdrawn
+nce_part-grt: $(PART)/7_grt.odb
 
 # ABSTRACT VIEWS
 # The top reads these in place of the partition. Each corner's Liberty is
-# written in a session of its own with only that corner loaded.
-nce_part_VIEW_SOURCE := $(PART)/6_place.odb
+# written in a session of its own with only that corner loaded. They come
+# from the latest stage, which is global routing for now.
+nce_part_VIEW_SOURCE := $(PART)/7_grt.odb
 PART_VIEWS := $(PART)/views/nce_part.lef $(foreach corner,slow typ fast,$(PART)/views/nce_part_$(corner).lib)
 
 $(PART)/views/nce_part.lef: $(nce_part_VIEW_SOURCE) flow/abstract_lef.tcl

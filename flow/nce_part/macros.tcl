@@ -42,14 +42,18 @@ place_macro -macro_name $lower_data -location [list $data_x $lower_y] -orientati
 
 # The 1024x16 holds the check bits. It stands R0 in the north-east corner,
 # so its pins face the rows beside the lower 512x64. The 68 um between it
-# and the pair is a second corridor without rows.
+# and the pair is a second corridor.
 set check_x [expr {$core_right - $check_width - 0.48}]
 set check_y [expr {$core_top - $check_height}]
 place_macro -macro_name [lindex $check_macros 0] -location [list $check_x $check_y] -orientation R0
 
 # ROWS
-# Rows end at the halos, and no row segment under 14 um is left beside a macro.
-cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 14
+# Every pin is on a macro's south face, so the full halo is kept only above
+# and below. The corridors beside the macros keep their rows up to 4.8 um
+# from each macro, because the wires that pass them need repeaters: without
+# rows, global-route repair put its buffers there and legalisation moved them
+# up to 140 um away. No row segment under 14 um is left beside a macro.
+cut_rows -halo_width_x 4.8 -halo_width_y $halo -row_min_width 14
 
 # MACRO CHECK
 # Each macro lies inside the core on the manufacturing grid, stands R0 or
