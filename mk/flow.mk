@@ -101,9 +101,10 @@ nce_part-grt: $(PART)/7_grt.odb
 nce_part_VIEW_SOURCE := $(PART)/7_grt.odb
 PART_VIEWS := $(PART)/views/nce_part.lef $(foreach corner,slow typ fast,$(PART)/views/nce_part_$(corner).lib)
 
-$(PART)/views/nce_part.lef: $(nce_part_VIEW_SOURCE) flow/abstract_lef.tcl
+$(PART)/views/nce_part.lef: $(nce_part_VIEW_SOURCE) flow/nce_part/abstract.tcl
 	mkdir -p $(@D)
-	$(call part_stage,flow/abstract_lef.tcl)
+	$(call part_stage,flow/nce_part/abstract.tcl)
+	grep "^abstract" $(PART)/logs/nce_part.log
 
 $(PART)/views/nce_part_%.lib: CORNER = $*
 $(PART)/views/nce_part_%.lib: $(nce_part_VIEW_SOURCE) flow/views.tcl $(PART_COMMON)
