@@ -1,9 +1,11 @@
 read_db $::env(STAGE_IN)
 
 # ABSTRACT
-# Every layer that the block uses is blocked whole, which covers routing
-# still to come. TopMetal1 is dropped from the obstructions: it holds only
-# the supply pins, and the top routes and joins its grid between them.
+# Every layer that the block uses is blocked, which covers routing still to
+# come. TopMetal1 is dropped from the obstructions: it holds only the supply
+# pins, and the top routes and joins its grid between them. The tool's
+# obstructions stop at the core's west edge, so they are widened to the die:
+# the block's own router may use the margin.
 set temporary $::env(STAGE_OUT).full
 write_abstract_lef -bloat_occupied_layers $temporary
 
@@ -15,14 +17,15 @@ set obstruction {\n    LAYER TopMetal1 ;\n(     RECT [^\n]*\n)+}
 if {![regsub $obstruction $text "\n" text]} {
   error "no TopMetal1 obstruction found in the abstract of $::env(LEVEL)"
 }
+regexp {SIZE ([0-9.]+) BY ([0-9.]+) ;} $text -> width height
+regsub -all {\n     RECT  [^\n]*} $text "\n     RECT  0 0 $width $height ;" text
 set handle [open $::env(STAGE_OUT) w]
 puts -nonewline $handle $text
 close $handle
 
 # ABSTRACT CHECK
 # Signal pins end on the east edge, supply pins lie on TopMetal1 alone, and
-# Metal1 to Metal5 are blocked.
-regexp {SIZE ([0-9.]+) BY ([0-9.]+) ;} $text -> width height
+# Metal1 to Metal5 are blocked over the whole die.
 set pin ""
 set section ""
 set signal_pins {}
@@ -38,6 +41,9 @@ foreach line [split $text "\n"] {
     RECT {
       if {$section eq "obstruction"} {
         lappend blocked_layers $layer
+        if {[lrange $words 1 4] != [list 0 0 $width $height]} {
+          error "the obstruction on $layer does not cover the die"
+        }
       } elseif {$use($pin) in {POWER GROUND}} {
         lappend supply_layers $layer
       } else {
