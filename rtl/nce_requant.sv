@@ -39,7 +39,7 @@ module nce_requant
   logic [1:0] part;
   logic [3:0] entry_last;
 
-  assign reading = (start_i | active_q) & run_i;
+  assign reading = start_i | active_q;
   assign entry = start_i ? 4'd0 : entry_q;
   assign part = {~redundancy_i & entry[3], entry[0]};
   assign entry_last = redundancy_i ? 4'd7 : 4'd15;
@@ -49,8 +49,6 @@ module nce_requant
     if (!rst_ni) begin
       active_q <= 1'b0;
       entry_q <= '0;
-    end else if (!run_i) begin
-      active_q <= 1'b0;
     end else if (reading) begin
       active_q <= entry != entry_last;
       entry_q <= entry + 4'd1;
@@ -58,20 +56,25 @@ module nce_requant
   end
 
   // COMMIT
+  // A committed tile is requantized to its end and still sets STATUS.SAT
+  // after a stop, but its words enter the write buffer only while the job runs.
   logic committed_q;
-  logic pass;
+  logic words_q;
 
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
       committed_q <= 1'b0;
-    end else if (!run_i || start_i) begin
+      words_q <= 1'b0;
+    end else if (start_i) begin
       committed_q <= 1'b0;
-    end else if (commit_i) begin
-      committed_q <= 1'b1;
+      words_q <= 1'b0;
+    end else begin
+      if (commit_i) begin
+        committed_q <= 1'b1;
+      end
+      words_q <= (words_q | commit_i) & run_i;
     end
   end
-
-  assign pass = (commit_i | committed_q) & run_i;
 
   // BEAT REGISTER
   logic                   beat_valid_q;
@@ -123,7 +126,7 @@ module nce_requant
       product_odd_q <= 1'b0;
       saturated_q <= 1'b0;
     end else begin
-      product_valid_q <= beat_valid_q & run_i;
+      product_valid_q <= beat_valid_q;
       product_odd_q <= beat_odd_q;
       saturated_q <= beat_valid_q & saturated;
     end
@@ -154,6 +157,7 @@ module nce_requant
   logic signed [12:0]            limited_q [CHANNELS];
   logic                          limited_valid_q;
   logic                          limited_odd_q;
+  logic                          limited_saturated_q;
   logic                          limited_clock;
 
   always_comb begin
@@ -173,9 +177,11 @@ module nce_requant
     if (!rst_ni) begin
       limited_valid_q <= 1'b0;
       limited_odd_q <= 1'b0;
+      limited_saturated_q <= 1'b0;
     end else begin
-      limited_valid_q <= product_valid_q & run_i;
+      limited_valid_q <= product_valid_q;
       limited_odd_q <= product_odd_q;
+      limited_saturated_q <= saturated_q;
     end
   end
 
@@ -215,8 +221,10 @@ module nce_requant
   end
 
   // PACK
-  // The even partition's bytes wait one cycle for the odd partition's.
+  // The even partition's bytes wait one cycle for the odd partition's, and
+  // STATUS.SAT follows the word that holds a saturated value.
   logic [31:0] low_bytes_q;
+  logic        low_saturated_q;
   logic        low_clock;
 
   nce_clock_gate u_low_gate (
@@ -230,8 +238,19 @@ module nce_requant
     low_bytes_q <= {result[3], result[2], result[1], result[0]};
   end
 
-  assign word_valid_o = limited_valid_q & limited_odd_q & pass;
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      low_saturated_q <= 1'b0;
+    end else if (limited_valid_q && !limited_odd_q) begin
+      low_saturated_q <= limited_saturated_q;
+    end
+  end
+
+  logic word_done;
+
+  assign word_done = limited_valid_q & limited_odd_q;
+  assign word_valid_o = word_done & words_q;
   assign word_o = {result[3], result[2], result[1], result[0], low_bytes_q};
-  assign saturated_o = saturated_q & pass;
+  assign saturated_o = word_done & committed_q & (limited_saturated_q | low_saturated_q);
 
 endmodule

@@ -128,6 +128,7 @@ module nce_top
   logic        ce_q;
   logic        ue_q;
   logic        mismatch;
+  logic        mismatch_counted;
   logic        issue_valid_q;
   logic        late_valid_q;
 
@@ -168,7 +169,7 @@ module nce_top
     .sat_i            (saturated),
     .ce_event_i       (ce_q),
     .ue_event_i       (ue_q),
-    .mismatch_event_i (mismatch),
+    .mismatch_event_i (mismatch_counted),
     .issue_i          (issue_valid_q | late_valid_q),
     .diag_used_i      (diag_used)
   );
@@ -576,9 +577,10 @@ module nce_top
   );
 
   // ISSUE REGISTERS
-  // The mismatch register clears the issue of the next cycle for both halves,
-  // and its own cycle's issue at the partition pins through halt_i. PERF_CYCLES
-  // runs from half 0's first issue to half 1's last.
+  // The mismatch register clears the next cycle's issue, and through halt_i
+  // the issues at the partition pins in its own cycle. Half 1 still receives
+  // its copy of that cycle's half-0 issue one cycle later. PERF_CYCLES runs
+  // from half 0's first issue to half 1's last.
   logic       read;
   logic       issue_first_q;
   logic       issue_last_q;
@@ -595,7 +597,7 @@ module nce_top
       late_valid_q <= 1'b0;
     end else begin
       issue_valid_q <= read;
-      late_valid_q <= issue_valid_q & ~mismatch;
+      late_valid_q <= issue_valid_q;
     end
   end
 
@@ -832,7 +834,8 @@ module nce_top
 
   // ERROR EVENTS
   // Events of the five decoders merge into one register, and the fault
-  // outputs follow it from registers at the north edge.
+  // outputs follow it from registers at the north edge. A mismatch in the
+  // cycle of a stop on a double-bit error is neither counted nor signalled.
   logic fault_ce_q;
   logic fault_ue_q;
   logic fault_mismatch_q;
@@ -849,10 +852,11 @@ module nce_top
       ue_q <= (|part_ue) | act_ue;
       fault_ce_q <= ce_q;
       fault_ue_q <= ue_q;
-      fault_mismatch_q <= mismatch;
+      fault_mismatch_q <= mismatch_counted;
     end
   end
 
+  assign mismatch_counted = mismatch & ~ue_q;
   assign fault_ce_o = fault_ce_q;
   assign fault_ue_o = fault_ue_q;
   assign fault_mismatch_o = fault_mismatch_q;
