@@ -47,7 +47,7 @@ module nce_cmp
   // that the four beats of a tile stay until the requantizer shifts them out
   // at the head. A beat moves on when the next one arrives.
   logic [DRAIN_WIDTH-1:0] drain [4];
-  logic [DRAIN_WIDTH-1:0] delayed [4];       // the beat before the one in the drain register
+  logic [DRAIN_WIDTH-1:0] delayed [4];       // each partition's beat one cycle late
 
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
