@@ -156,7 +156,11 @@ when they changed the specification.
    * - P1
      - After a mismatch, half 1 takes half 0's issue of the abandoned tile sent
        before the halt and starts it while half 0 restarts the mismatching tile.
-     - Both halves lose their issue in M+1.
+     - In the design half 1 is a one-cycle copy of half 0's issue stream, not an
+       agent of its own, so the late copy is one issue, not a tile. Half 0
+       issues nothing in M+1, and the specification shows that the late copy's
+       operand write, copy and MACs end before the replayed tile's first operand
+       write and accumulation in half 1.
      - Protocol model (pipeline); ``replay``.
    * - P3
      - The replay of a row's first tile waits for a bank-complete notice that

@@ -69,7 +69,9 @@ Requantization turns an accumulator value a into an output byte::
     out     = clamp(rounded + ZERO_POINT, -128, 127)
 
 ``>>>`` is an arithmetic shift and ``ZERO_POINT`` is signed. ``STATUS.SAT`` is set
-when a value that is requantized equals +(2^23 - 1) or -(2^23 - 1).
+when a value that is requantized equals +(2^23 - 1) or -(2^23 - 1). It reads 1
+from the cycle in which the word that holds the value enters the write buffer,
+also for a tile committed just before a stop, whose words are dropped.
 
 Job
 ---
@@ -89,7 +91,7 @@ effect:
   other mode (``STATUS.WMODE`` differs from ``CTRL.MODE``). Otherwise half 1 would
   compute with half 0's weights, or the comparator would see false mismatches.
 
-A refused start sets its bit and nothing else: no L1 request follows and no
+A refused start sets its bit from cycle a+1 and nothing else: no L1 request follows and no
 fault output pulses. An accepted start sets ``STATUS.BUSY``, clears
 ``PERF_CYCLES`` and runs the job in three phases.
 
@@ -99,8 +101,8 @@ fault output pulses. An accepted start sets ``STATUS.BUSY``, clears
    to half k mod 2 only; in redundancy mode every word goes to both partners.
    Within a partition the word lands at address kl * 36 * ``IN_GROUPS`` + (pos *
    ``IN_GROUPS`` + g) * 4 + c, where kl = k / 2 (performance) or k (redundancy).
-   ``WVALID`` is cleared at the start of the load and set, with ``WMODE`` =
-   ``CTRL.MODE``, when its last word is written.
+   ``WVALID`` reads 0 from cycle a+2 of a start with ``CTRL.RELOAD`` and is set,
+   with ``WMODE`` = ``CTRL.MODE``, when the load's last word is written.
 2. Fill of bank 0 with the input rows 0 to 2 (3 * ``IN_W`` * ``IN_GROUPS`` words
    from ``IADDR`` + 0, in address order, to bank addresses 0 upwards).
 3. Compute. Output row y reads bank y mod 2, which holds input rows y to y+2 at
@@ -186,10 +188,11 @@ register in cycle M = L+18+j. Only the first mismatching beat of a tile counts.
   mode the comparator is off and every tile commits in cycle L+21.
 - Mismatch. In cycle M the mismatch register drives ``halt_i`` of all four
   partitions and the hold multiplexers of the three address-generator copies:
-  nothing issues in cycle M+1 and the address generator restarts the mismatching
-  tile, whose first issue is in cycle M+2. Everything in flight for the abandoned
+  half 0 issues nothing in cycle M+1 and the address generator restarts the
+  mismatching tile, whose first issue is in cycle M+2. Everything in flight for the abandoned
   tile is discarded, since the replayed tile's first MAC reloads the accumulators.
-  ``fault_mismatch_o`` pulses in cycle M+1 and ``MISMATCH_COUNT`` counts the tile.
+  ``fault_mismatch_o`` pulses in cycle M+1 and ``MISMATCH_COUNT`` counts the tile
+  from cycle M+1.
   On the ``REPLAY_LIMIT`` (3) th consecutive mismatch of one tile the job stops
   with ``STATUS.ERR_REPLAY``.
 
@@ -268,11 +271,16 @@ released. A bank is released at the start of the job, and in cycle C+1 after the
 commit (cycle C) of the last tile of the row that read it. A replayed tile starts
 in cycle M+2 without these checks, since they held when it first started.
 
-The halt clears only the partitions' issue registers, so the weight reads at the
-partition pins in cycle M are dropped. Every weight read issued before M, and the
-bank reads of cycles M and M+1, still happen and are decoded, so their error
-events count. The registered halt clears the copy, MAC and accumulate tokens of
-the abandoned tile in cycle M+1, so nothing of it acts from M+2 on.
+The halt is high in cycle M only and clears only the partitions' issue
+registers, so the weight reads at the partition pins in cycle M (half 0's issue
+of M and half 1's copy of M-1) are dropped. Every weight read issued before M,
+half 1's copy of half 0's issue of M (at its pins in M+1), and the bank reads of
+cycles M and M+1 still happen and are decoded, so their error events count. The
+registered halt clears the copy, MAC and accumulate tokens in flight in cycle
+M+1. Half 1's late copy starts its own tokens after that clear, but its operand
+write lands by the end of M+4, a copy it causes falls in M+5 and its MACs end in
+M+14, all before the replayed tile's first operand write (M+6) and first
+accumulation (M+15) in half 1, which reload what they touch.
 
 Errors
 ------
@@ -420,7 +428,8 @@ Throughput
 ----------
 
 ``PERF_CYCLES`` counts the cycles from the first issue of half 0 in a job to the
-last issue of half 1, inclusive, replays included. It is 32 bits wide and wraps. The throughput per output channel is the useful MACs of the layer
+last issue of half 1, inclusive, replays included (a cycle in which either half
+issues moves the last issue). It is 32 bits wide and wraps. The throughput per output channel is the useful MACs of the layer
 divided by ``PERF_CYCLES`` and by ``CHANNELS``. With operands resident and grants
 every cycle no bubble separates tiles, so a layer of 16 input channels, 16 output
 channels and 8 x 32 outputs (589,824 MACs) takes 9,216 cycles in performance
