@@ -13,9 +13,9 @@ SRAM_MODELS = $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(macro).
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 TOP_RTL = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/nce_top.json)
 
-.PHONY: checks xprop scan-sim-nce_part scan-sim-nce_top
+.PHONY: checks xprop scan-sim-nce_part scan-sim-nce_top flat-timing flat-timing-nce_part
 
-checks: xprop scan-sim-nce_part scan-sim-nce_top
+checks: xprop scan-sim-nce_part scan-sim-nce_top flat-timing
 
 # FOUR-STATE SIMULATION
 # A file named in XPROP_RTL stands in for the RTL file of the same name, which
@@ -47,21 +47,18 @@ SCAN_DB_nce_part ?= $(firstword $(wildcard build/nce_part/final.odb) build/nce_p
 SCAN_DB_nce_top ?= $(firstword $(wildcard build/nce_top/final.odb build/nce_top/6_place.odb \
   build/nce_top/5_3_resized.odb build/nce_top/5_2_stitch.odb) build/nce_top/final.odb)
 SCAN_EDIT ?=
-SCAN_CELLS := $(CHECKS)/scan/cells.v
 CELL_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 MACRO_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 
-$(SCAN_CELLS): build/platform/ihp-sg13g2.stamp
-	mkdir -p $(@D)
-	TMPDIR=/tmp $(YOSYS) -q -p "read_liberty -ignore_miss_func $(CELL_LIB); write_verilog -noattr $@"
-
 define scan_sim
-scan-sim-$(1): $(SCAN_CELLS)
+scan-sim-$(1):
+	@test -f $$(KIT_STAMP) || { echo "scan shift: FAIL no run-time platform, run make kit"; exit 1; }
 	rm -rf $(CHECKS)/scan/$(1) && mkdir -p $(CHECKS)/scan/$(1)
-	SCAN_DB=$$(SCAN_DB_$(1)) SCAN_NETLIST=$(CHECKS)/scan/$(1)/$(1).v SCAN_EDIT=$$(SCAN_EDIT) \
+	TMPDIR=/tmp $$(YOSYS) -q -p "read_liberty -ignore_miss_func $$(CELL_LIB); write_verilog -noattr $(CHECKS)/scan/$(1)/cells.v"
+	NETLIST_DB=$$(SCAN_DB_$(1)) NETLIST_OUT=$(CHECKS)/scan/$(1)/$(1).v NETLIST_EDIT=$$(SCAN_EDIT) \
 	  $$(OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS) tests/scan/netlist.tcl \
 	  > $(CHECKS)/scan/$(1)/netlist.log 2>&1 || { tail -5 $(CHECKS)/scan/$(1)/netlist.log; exit 1; }
-	$(foreach linked,$(2),SCAN_DB=$$(SCAN_DB_$(linked)) SCAN_NETLIST=$(CHECKS)/scan/$(1)/$(linked).v \
+	$(foreach linked,$(2),NETLIST_DB=$$(SCAN_DB_$(linked)) NETLIST_OUT=$(CHECKS)/scan/$(1)/$(linked).v \
 	  $$(OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS) tests/scan/netlist.tcl \
 	  > $(CHECKS)/scan/$(1)/netlist_$(linked).log 2>&1 || { tail -5 $(CHECKS)/scan/$(1)/netlist_$(linked).log; exit 1; })
 	TMPDIR=/tmp $$(YOSYS) -q -l $(CHECKS)/scan/$(1)/flatten.log -p "read_liberty -lib -ignore_miss_func $$(CELL_LIB); \
@@ -69,7 +66,7 @@ scan-sim-$(1): $(SCAN_CELLS)
 	  hierarchy -check -top $(1); flatten; write_json $(CHECKS)/scan/$(1)/flat.json; write_verilog -noattr $(CHECKS)/scan/$(1)/flat.v"
 	$$(PYTHON) tests/scan/trace_chains.py $(CHECKS)/scan/$(1)/flat.json $(1) $(CHECKS)/scan/$(1)/lengths.hex
 	$$(VERILATOR) --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
-	  -DFUNCTIONAL --top-module scan_tb -Mdir $(CHECKS)/scan/$(1)/obj $(SCAN_CELLS) tests/scan/sg13g2_slgcp_1.v $$(SRAM_MODELS) \
+	  -DFUNCTIONAL --top-module scan_tb -Mdir $(CHECKS)/scan/$(1)/obj $(CHECKS)/scan/$(1)/cells.v tests/scan/sg13g2_slgcp_1.v $$(SRAM_MODELS) \
 	  $(CHECKS)/scan/$(1)/flat.v tests/scan/$(1)_dut.sv tests/scan/scan_tb.sv \
 	  > $(CHECKS)/scan/$(1)/verilator.log 2>&1 || { grep -m 10 "%Error" $(CHECKS)/scan/$(1)/verilator.log; exit 1; }
 	timeout 600 $(CHECKS)/scan/$(1)/obj/Vscan_tb +lengths=$(CHECKS)/scan/$(1)/lengths.hex +verilator+rand+reset+2 \
@@ -79,3 +76,43 @@ scan-sim-$(1): $(SCAN_CELLS)
 endef
 $(eval $(call scan_sim,nce_part,))
 $(eval $(call scan_sim,nce_top,nce_part))
+
+# FLAT TIMING
+# Each level's final netlist and SPEF come from its sign-off run, or else
+# from the flow's final stage, whose one SPEF then serves both corners. The
+# top is linked with four partition copies, each copy with the partition's
+# SPEF, and timed in one sta session for each corner and mode.
+FLAT := $(CHECKS)/flat
+FLAT_CORNERS := slow fast
+FLAT_MODES := func shift
+FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)"
+signed_off = $(wildcard build/signoff/$(1)/layout/final.v)
+flat_netlist = $(if $(call signed_off,$(1)),build/signoff/$(1)/layout/final.v,build/$(1)/final.v)
+flat_spef = $(if $(call signed_off,$(1)),build/signoff/$(1)/parasitics/$(2).spef,build/$(1)/final.spef)
+
+# LEVEL, mode, corner, then the variables that set the inputs
+flat_session = $(FLAT_ENV) FLAT_LEVEL=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_SDC=constraints/$(1).$(2).sdc $(4) \
+  FLAT_REPORT=$(FLAT)/$(1)_$(2)_$(3).rpt timeout 1800 $(STA) -no_init -no_splash -exit -threads $(CHECK_THREADS) \
+  flow/flat_timing.tcl > $(FLAT)/$(1)_$(2)_$(3).log 2>&1 || failed=$$((failed + 1)); \
+  sed -n '/^FAIL\|^note\|^section/,$$p' $(FLAT)/$(1)_$(2)_$(3).log;
+
+flat-timing:
+	@test -f $(KIT_STAMP) || { echo "flat timing: FAIL no run-time platform, run make kit"; exit 1; }
+	mkdir -p $(FLAT)
+	@echo "flat timing reads $(call flat_netlist,nce_part) and $(call flat_netlist,nce_top)"
+	@failed=0; $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(call flat_session,nce_top,$(mode),$(corner),\
+	  FLAT_PART_NETLIST=$(call flat_netlist,nce_part) FLAT_TOP_NETLIST=$(call flat_netlist,nce_top) \
+	  FLAT_PART_SPEF=$(call flat_spef,nce_part,$(corner)) FLAT_TOP_SPEF=$(call flat_spef,nce_top,$(corner))))) \
+	  test $$failed -eq 0
+
+# The partition alone, from its latest database, with ideal clocks and no
+# parasitics. This runs the script before the top is routed, and its
+# figures are estimates.
+flat-timing-nce_part:
+	@test -f $(KIT_STAMP) || { echo "flat timing: FAIL no run-time platform, run make kit"; exit 1; }
+	mkdir -p $(FLAT)
+	NETLIST_DB=$(SCAN_DB_nce_part) NETLIST_OUT=$(FLAT)/nce_part_latest.v $(OPENROAD) -no_init -no_splash -exit \
+	  -threads $(CHECK_THREADS) tests/scan/netlist.tcl
+	@failed=0; $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(call flat_session,nce_part,$(mode),$(corner),\
+	  FLAT_PART_NETLIST=$(FLAT)/nce_part_latest.v FLAT_PARASITICS=none FLAT_CLOCK_TREE=0))) \
+	  test $$failed -eq 0

@@ -1,8 +1,8 @@
-read_db $::env(SCAN_DB)
+read_db $::env(NETLIST_DB)
 
-# A bad input for the check is an edit of the database, sourced here.
-if {[info exists ::env(SCAN_EDIT)] && $::env(SCAN_EDIT) ne ""} {
-  source $::env(SCAN_EDIT)
+# A bad input for a check is an edit of the database, sourced here.
+if {[info exists ::env(NETLIST_EDIT)] && $::env(NETLIST_EDIT) ne ""} {
+  source $::env(NETLIST_EDIT)
 }
 
-write_verilog $::env(SCAN_NETLIST)
+write_verilog $::env(NETLIST_OUT)
