@@ -4,6 +4,9 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 JOBS ?= 8
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR := /tmp
 
 .PHONY: all ci signoff clean
 

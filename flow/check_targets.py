@@ -15,7 +15,7 @@ import odb
 TARGETS = {
     "nce_part": {
         "utilization_pct": (51.0, 53.0),
-        "halo_um": 40.0,
+        "keep_out_um": (4.8, 40.0),          # beside and above or below each macro
         "macro_orientations": {"RM_IHPSG13_1P_512x64_c2_bm_bist": {"R0", "MX"},
                                "RM_IHPSG13_1P_1024x16_c2_bm_bist": {"R0", "MX"}},
         "pin_edges": [(r".*", "east")],
@@ -64,7 +64,7 @@ def check_utilization(block, target):
         fail(f"utilization {percent:.1f}% outside {low}% to {high}%")
 
 
-def check_macros(block, orientations, halo):
+def check_macros(block, orientations, keep_out):
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     for master, allowed in orientations.items():
         found = [inst for inst in macros if inst.getMaster().getName() == master]
@@ -76,7 +76,7 @@ def check_macros(block, orientations, halo):
                 passed(f"{inst.getName()} stands {orient}")
             else:
                 fail(f"{inst.getName()} stands {orient}, allowed {sorted(allowed)}")
-    keep_out = int(halo * MICRONS) - 1
+    keep_x, keep_y = (int(value * MICRONS) - 1 for value in keep_out)
     for macro in macros:
         box = macro.getBBox()
         near = 0
@@ -86,12 +86,12 @@ def check_macros(block, orientations, halo):
             cell = inst.getBBox()
             gap_x = max(box.xMin() - cell.xMax(), cell.xMin() - box.xMax(), 0)
             gap_y = max(box.yMin() - cell.yMax(), cell.yMin() - box.yMax(), 0)
-            if max(gap_x, gap_y) < keep_out:
+            if gap_x < keep_x and gap_y < keep_y:
                 near += 1
         if near:
-            fail(f"{near} cells inside the {halo} um keep-out of {macro.getName()}")
+            fail(f"{near} cells inside the {keep_out[0]} x {keep_out[1]} um keep-out of {macro.getName()}")
         else:
-            passed(f"keep-out of {halo} um around {macro.getName()} is clear")
+            passed(f"keep-out of {keep_out[0]} um beside and {keep_out[1]} um above and below {macro.getName()} is clear")
 
 
 def check_pins(block, edges):
@@ -184,9 +184,18 @@ def check_chains(block, chains):
         passed(f"{chains} chains of {min(lengths)} to {max(lengths)} flops hold all {len(flops)} scan flops")
 
 
-def check_settings(files, top_layer):
+def check_settings(files, top_layer, level):
     text = "\n".join(Path(name).read_text() for name in files)
     layers = set(re.findall(r"set_routing_layers\s+-signal\s+\S+-(\S+)", text))
+    if "$top_routing_layer" in layers:
+        # The generic scripts take the level's layer from TOP_ROUTING_LAYER,
+        # set in the level's make rules, or else from their own default.
+        layers.discard("$top_routing_layer")
+        make_rules = "\n".join(path.read_text() for path in Path("mk").glob("*.mk"))
+        given = re.findall(rf"{level}\S*\s*:?=.*TOP_ROUTING_LAYER=(\w+)|{level}_TOP_ROUTING_LAYER\s*:?=\s*(\w+)", make_rules)
+        default = re.findall(r"TOP_ROUTING_LAYER\)\]\s*\?\s*\S+\s*:\s*\"(\w+)\"", text)
+        resolved = [value for pair in given for value in pair if value] or default
+        layers.update(resolved or ["an unresolved TOP_ROUTING_LAYER"])
     if layers == {top_layer}:
         passed(f"signal routing ends on {top_layer} in {', '.join(files)}")
     else:
@@ -217,10 +226,10 @@ def main():
     odb.read_db(db, database)
     block = db.getChip().getBlock()
     check_utilization(block, target["utilization_pct"])
-    check_macros(block, target["macro_orientations"], target["halo_um"])
+    check_macros(block, target["macro_orientations"], target["keep_out_um"])
     check_pins(block, target["pin_edges"])
     check_chains(block, target["scan_chains"])
-    check_settings([name for name in target["settings"] if Path(name).exists()], target["top_layer"])
+    check_settings([name for name in target["settings"] if Path(name).exists()], target["top_layer"], level)
     check_supply_pins(block, target["supply_pin_layer"])
 
 

@@ -22,9 +22,12 @@ ci-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/tests
 	$(PYTHON) model/gen_cases.py --check
 
-# Design description and bench on the RTL, at each level
-ci-%-function:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out $(CI_OUT)/$*.function
+# Design description, bench, coverage and mutants on the RTL, at each level
+ci-nce_part-function:
+	$(SIGNOFF) run signoff/nce_part.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(CI_OUT)/nce_part.function
+
+ci-nce_top-function:
+	$(SIGNOFF) run signoff/nce_top.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(CI_OUT)/nce_top.function
 
 # The partition through detailed placement, with the flow's own stops on
 # unconstrained endpoints, unmatched constraints, illegal macros and
