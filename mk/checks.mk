@@ -13,9 +13,9 @@ SRAM_MODELS = $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(macro).
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 TOP_RTL = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/nce_top.json)
 
-.PHONY: checks xprop scan-sim-nce_part scan-sim-nce_top flat-timing flat-timing-nce_part
+.PHONY: checks xprop scan-sim-nce_part scan-sim-nce_top flat-timing flat-timing-nce_part targets-report
 
-checks: xprop scan-sim-nce_part scan-sim-nce_top flat-timing
+checks: xprop scan-sim-nce_part scan-sim-nce_top flat-timing targets-report
 
 # FOUR-STATE SIMULATION
 # A file named in XPROP_RTL stands in for the RTL file of the same name, which
@@ -116,3 +116,28 @@ flat-timing-nce_part:
 	@failed=0; $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(call flat_session,nce_part,$(mode),$(corner),\
 	  FLAT_PART_NETLIST=$(FLAT)/nce_part_latest.v FLAT_PARASITICS=none FLAT_CLOCK_TREE=0))) \
 	  test $$failed -eq 0
+
+# TARGET FIGURES
+# One OpenROAD session for each level writes its figures, and the table
+# holds them, with the sign-off's drops, to the requirements' targets. The
+# clock figures take the level's slow SPEF where there is one, else
+# placement estimates. TARGETS_EDIT_LEVEL names a Tcl edit of a level's
+# database, which is how the bad input under tests/faults runs.
+TARGETS := $(CHECKS)/targets
+TARGETS_DB_nce_part ?= build/nce_part/final.odb
+TARGETS_DB_nce_top ?= build/nce_top/final.odb
+TARGETS_PLACED ?= build/nce_part/6_place.odb
+targets_spef = $(firstword $(wildcard build/signoff/$(1)/parasitics/slow.spef build/$(1)/final.spef) none)
+
+targets-report:
+	@test -f $(KIT_STAMP) || { echo "targets: FAIL no run-time platform, run make kit"; exit 1; }
+	rm -rf $(TARGETS) && mkdir -p $(TARGETS)
+	@for level in nce_part nce_top; do \
+	  case $$level in nce_part) database=$(TARGETS_DB_nce_part); spef=$(call targets_spef,nce_part); edit=$(TARGETS_EDIT_nce_part);; \
+	    *) database=$(TARGETS_DB_nce_top); spef=$(call targets_spef,nce_top); edit=$(TARGETS_EDIT_nce_top);; esac; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" PART_VIEWS=$(PART)/views TARGETS_EDIT=$$edit \
+	    timeout 1200 $(OPENROAD) -python -no_splash -exit -threads $(CHECK_THREADS) flow/report_targets.py \
+	    measure $$level $$database $(TARGETS_PLACED) $$spef $(TARGETS)/$$level.json > $(TARGETS)/$$level.log 2>&1 \
+	    || tail -3 $(TARGETS)/$$level.log; \
+	done
+	$(PYTHON) flow/report_targets.py table $(TARGETS)/nce_part.json $(TARGETS)/nce_top.json rtl/nce_pkg.sv
