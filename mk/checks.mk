@@ -13,7 +13,7 @@ SRAM_MODELS = $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(macro).
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 TOP_RTL = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/nce_top.json)
 
-.PHONY: checks xprop scan-sim-nce_part scan-sim-nce_top flat-timing flat-timing-nce_part targets-report
+.PHONY: checks xprop scan-sim-nce_part scan-sim-nce_top flat-timing flat-timing-nce_part targets-report checks-bad-inputs
 
 checks: xprop scan-sim-nce_part scan-sim-nce_top flat-timing targets-report
 
@@ -141,3 +141,31 @@ targets-report:
 	    || tail -3 $(TARGETS)/$$level.log; \
 	done
 	$(PYTHON) flow/report_targets.py table $(TARGETS)/nce_part.json $(TARGETS)/nce_top.json rtl/nce_pkg.sv
+
+# BAD INPUTS
+# Each check must fail on its own bad input, with the failure that the input
+# plants. They run under build/checks/bad, from the latest databases.
+BAD := $(CHECKS)/bad
+
+checks-bad-inputs:
+	rm -rf $(BAD) && mkdir -p $(BAD)
+	NETLIST_DB=$(SCAN_DB_nce_part) NETLIST_OUT=$(BAD)/nce_part.v $(OPENROAD) -no_init -no_splash -exit \
+	  -threads $(CHECK_THREADS) tests/scan/netlist.tcl > $(BAD)/netlist.log 2>&1
+	@failed=0; \
+	expect() { \
+	  name=$$1; pattern=$$2; shift 2; \
+	  if "$$@" > $(BAD)/$$name.log 2>&1; then echo "$$name: PASSED its bad input"; failed=$$((failed + 1)); \
+	  elif grep -q "$$pattern" $(BAD)/$$name.log; then echo "$$name: fails as planted: $$(grep -m 1 "$$pattern" $(BAD)/$$name.log)"; \
+	  else echo "$$name: failed, but not as planted"; failed=$$((failed + 1)); fi; \
+	}; \
+	expect xprop "^xprop: .* is X" $(MAKE) --no-print-directory xprop CHECKS=$(BAD) \
+	  XPROP_RTL=tests/faults/xprop_request_reset/nce_apb_if.sv; \
+	expect scan "^scan chain 3: .* FAIL" $(MAKE) --no-print-directory scan-sim-nce_part CHECKS=$(BAD) \
+	  SCAN_EDIT=tests/faults/scan_enable_cut.tcl; \
+	expect flat "^FAIL all paths setup slack" env $(FLAT_ENV) FLAT_LEVEL=nce_part FLAT_MODE=func FLAT_CORNER=slow \
+	  FLAT_SDC=tests/faults/flat_setup_uncertainty.sdc FLAT_PART_NETLIST=$(BAD)/nce_part.v FLAT_PARASITICS=none \
+	  FLAT_CLOCK_TREE=0 FLAT_REPORT=$(BAD)/flat.rpt $(STA) -no_init -no_splash -exit flow/flat_timing.tcl; \
+	expect targets "^channel between .* FAIL" $(MAKE) --no-print-directory targets-report CHECKS=$(BAD) \
+	  TARGETS_DB_nce_part=$(SCAN_DB_nce_part) TARGETS_DB_nce_top=$(SCAN_DB_nce_top) \
+	  TARGETS_EDIT_nce_top=tests/faults/targets_channel_wide.tcl; \
+	test $$failed -eq 0
