@@ -1,0 +1,110 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off that decided something.
+Slacks are at the slow corner (1.08 V, 125 C) in mode ``func`` with 5% OCV and
+the specification's uncertainty; before the clock tree the clocks are ideal.
+Area is the placed utilization of the core. A record of each run follows the
+table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - part-place-1
+     - ``nce_part``
+     - detailed placement
+     - +0.30
+     - 0
+     - -0.31
+     - not run
+     - not run
+     - 56.9%
+   * - part-place-2
+     - ``nce_part``
+     - detailed placement
+     - +0.25
+     - 0
+     - -0.31
+     - not run
+     - not run
+     - 52.0%
+   * - part-grt-1
+     - ``nce_part``
+     - global route, no repair
+     - -0.76
+     - -2.74
+     - -0.43
+     - 0
+     - not run
+     - 52.0%
+   * - part-grt-2
+     - ``nce_part``
+     - global route, repaired
+     - +0.35
+     - 0
+     - -0.46
+     - 0
+     - not run
+     - 52.1%
+   * - top-place-1
+     - ``nce_top``
+     - detailed placement
+     - -0.52
+     - -6.80
+     - -0.28
+     - not run
+     - not run
+     - 79% of the column rows
+   * - bench-1
+     - both
+     - RTL bench, 12 runs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 9 of 12 runs pass
+   * - bench-2
+     - both
+     - RTL bench, 12 runs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12 of 12 runs pass
+   * - mutants-1
+     - ``nce_top``
+     - mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 22 of 30, 15 of 20
+   * - mutants-2
+     - ``nce_top``
+     - mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 26 of 30, 17 of 20
+
+Records
+-------
+
+- ``part_place.rst``: part-place-1 and part-place-2, the outline and the tie cells
+- ``part_grt.rst``: part-grt-1 and part-grt-2, rows beside the macros and the repair margin
+- ``bench_integration.rst``: bench-1 and bench-2, the first runs of the bench on the RTL
+- ``mutants.rst``: mutants-1 and mutants-2
