@@ -4,6 +4,15 @@ Partition placement: outline and tie cells
 Runs part-place-1 and part-place-2, ``make nce_part-place`` at commits
 239e8f2 and 0d7ca05.
 
+The first synthesis of the partition with ``CHANNELS`` = 4 gave 16,365 cells
+(the flow's count, macros included), against the 16,000 that the
+specification aims at. Three channels would remove a quarter of the PE array and
+five add one, so 4 stays; the other two widths were not synthesized. The top's
+own logic came to 37,044 cells at its first synthesis, against the plan's
+estimate of about 13,000, most of it in the requantizer's four 24x16
+multipliers, the three copies of the stream controller and the drain and write
+buffers.
+
 The first placement of the real partition RTL used the plan's outline of
 1150 x 1100 um. Synthesis gave 16,365 cells, and placement 21,078 cells, of
 which 2,872 were tie cells: every flop in this library has a reset pin, so each
