@@ -2,14 +2,25 @@ set platform $::env(PLATFORM_DIR)
 set_thread_count 8
 
 # LIBRARIES
-# One corner a session, the slow one unless CORNER names another. The SRAMs
-# are characterised for their fast corner at -55 C, the cells at -40 C.
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-set macro_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
-read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
-foreach macro $::env(MACROS) {
-  read_liberty $platform/lib/${macro}_$macro_corner.lib
+# The slow corner unless CORNERS names others. The stages from the clock
+# tree on load the slow and the fast corner together, to repair setup and
+# hold at once. The SRAMs are characterised for their fast corner at -55 C,
+# the cells at -40 C.
+set corners [expr {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] ? $::env(CORNERS) : "slow"}]
+set cell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set macro_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+set corner_option {}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach name $corners {
+  if {[llength $corners] > 1} {
+    set corner_option [list -corner $name]
+  }
+  read_liberty {*}$corner_option $platform/lib/sg13g2_stdcell_[dict get $cell_corners $name].lib
+  foreach macro $::env(MACROS) {
+    read_liberty {*}$corner_option $platform/lib/${macro}_[dict get $macro_corners $name].lib
+  }
 }
 
 # DESIGN
@@ -28,6 +39,9 @@ if {!$from_netlist} {
 
 # CONSTRAINTS
 # A constraint that matches nothing only warns in OpenSTA: stop on it here.
+# Once the database holds a clock tree, CLOCK_TREE_BUILT makes the SDC
+# propagate the clock and count port budgets from its mean arrival.
+set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
 utl::teeStringBegin
 read_sdc $::env(SDC_FUNC)
 set sdc_messages [utl::teeStringEnd]
@@ -53,6 +67,31 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # The netlist has no tracks yet: the floorplan sets its layers once it makes
 # them. A partition routes up to Metal5, unless TOP_ROUTING_LAYER names another.
 source $platform/setRC.tcl
+
+# Sign-off extracts the slow corner at 1.12 times the nominal capacitance
+# and the fast one at 0.88 times. Sessions with several corners scale the
+# kit's estimates alike, so that repair sees the sign-off's wires: with
+# nominal estimates, signals with long wires on weak drivers ended 0.6 ns
+# worse at sign-off than in the flow.
+if {[llength $corners] > 1} {
+  set handle [open $platform/setRC.tcl]
+  set rc_text [read $handle]
+  close $handle
+  set layer_rc [regexp -all -inline -line {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $rc_text]
+  set wire_rc [regexp -all -inline -line {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $rc_text]
+  if {[llength $layer_rc] != 5 * 4 || [llength $wire_rc] != 2 * 4} {
+    error "setRC.tcl no longer gives Metal1 to Metal5 and the signal and clock wires in the form read here"
+  }
+  foreach name $corners {
+    set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $name]
+    foreach {- layer resistance capacitance} $layer_rc {
+      set_layer_rc -corner $name -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    }
+    foreach {- kind resistance capacitance} $wire_rc {
+      set_wire_rc -corner $name -$kind -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    }
+  }
+}
 set top_routing_layer [expr {[info exists ::env(TOP_ROUTING_LAYER)] ? $::env(TOP_ROUTING_LAYER) : "Metal5"}]
 if {!$from_netlist} {
   set_routing_layers -signal Metal2-$top_routing_layer -clock Metal2-$top_routing_layer

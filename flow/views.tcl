@@ -3,10 +3,37 @@
 set ::nce_abstract_view 1
 source $::env(FLOW_DIR)/open.tcl
 
+# With several corners loaded, every view would get the slow corner's
+# clock-to-output and hide hold misses at the top.
+if {[llength $corners] != 1} {
+  error "a timing view needs one corner a session, not $corners"
+}
+set view_corner [lindex $corners 0]
+
+# PARASITICS
+# A routed block is extracted and its clock propagates through the tree.
+# Before routing the arcs rest on placement estimates and an ideal clock,
+# and the top must read them as estimates.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef [file rootname $::env(STAGE_OUT)].spef
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+} else {
+  estimate_parasitics -placement
+}
+puts "view $view_corner: [expr {$routed ? {extracted wires} : {placement estimates}}]"
+
 # TIMING MODEL
 # The test controls stay released as in the flow, so the model keeps the
-# scan arcs that the top times in shift mode. Until the block is routed and
-# its tree built, the arcs rest on placement estimates of the wires and an
-# ideal clock, so the top must read them as estimates.
-estimate_parasitics -placement
-write_timing_model -library_name $::env(LEVEL)_$corner -cell_name $::env(LEVEL) $::env(STAGE_OUT)
+# scan arcs that the top times in shift mode.
+write_timing_model -library_name $::env(LEVEL)_$view_corner -cell_name $::env(LEVEL) $::env(STAGE_OUT)

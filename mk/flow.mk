@@ -7,13 +7,12 @@ OPENROAD ?= openroad
 
 nce_part_PLACE_DENSITY := 0.60
 nce_part_SCAN_CHAINS := 8
-CORNER := slow
 
 # Yosys's abc hangs where TMPDIR is long, and save_image needs Qt offscreen.
 FLOW_ENV = TMPDIR=/tmp QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$(USER) \
   FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)"
 
-.PHONY: kit nce_part-synth nce_top-synth nce_part-floorplan nce_part-gpl nce_part-place nce_part-check-withdrawn nce_part-grt nce_part-views
+.PHONY: kit nce_part-synth nce_top-synth nce_part-floorplan nce_part-gpl nce_part-place nce_part-check-withdrawn nce_part-grt nce_part-cts nce_part-route nce_part-final nce_part-views nce_part-signoff
 
 # KIT
 # Every flow target depends on the stamp, so the kit script runs first in
@@ -41,7 +40,9 @@ $(eval $(call synthesis,nce_part,))
 $(eval $(call synthesis,nce_top,nce_part))
 
 # PARTITION STAGES
-# Each stage reads the database of the one before and writes its own.
+# Each stage reads the database of the one before and writes its own. A
+# stage's corners are its second argument, the slow one by default, and a
+# third argument of 1 says that its database holds the clock tree.
 PART := build/nce_part
 PART_COMMON := flow/open.tcl constraints/nce_part.func.sdc constraints/nce_part.shift.sdc $(KIT_STAMP)
 
@@ -49,7 +50,7 @@ define part_stage
 	mkdir -p $(PART)/logs $(PART)/reports
 	$(FLOW_ENV) LEVEL=nce_part BUILD_DIR=$(PART) SDC_FUNC=constraints/nce_part.func.sdc SDC_SHIFT=constraints/nce_part.shift.sdc \
 	  PLACE_DENSITY=$(nce_part_PLACE_DENSITY) SCAN_CHAINS=$(nce_part_SCAN_CHAINS) \
-	  STAGE_IN=$< STAGE_OUT=$@ CORNER=$(CORNER) \
+	  STAGE_IN=$< STAGE_OUT=$@ CORNERS="$(or $(2),slow)" CLOCK_TREE_BUILT=$(or $(3),0) \
 	  $(OPENROAD) -no_init -no_splash -exit $(1) > $(PART)/logs/$(notdir $(basename $@)).log 2>&1 \
 	  || (tail -30 $(PART)/logs/$(notdir $(basename $@)).log; exit 1)
 endef
@@ -86,6 +87,33 @@ $(PART)/7_grt.odb: $(PART)/6_place.odb flow/global_route.tcl $(PART_COMMON)
 	$(call part_stage,flow/global_route.tcl)
 	grep -E "^(Total  |wns|tns|worst slack|Design area|instances)" $(PART)/logs/7_grt.log
 
+# The clock tree is built on the placement that global-route repair left.
+# This stage and the next repair setup and hold at the slow and fast
+# corners together.
+$(PART)/8_cts.odb: $(PART)/7_grt.odb flow/cts.tcl flow/report_corners.tcl $(PART_COMMON)
+	$(call part_stage,flow/cts.tcl,slow fast)
+	grep -E "^(timing|Design area|instances)" $(PART)/logs/8_cts.log
+
+$(PART)/9_route.odb: $(PART)/8_cts.odb flow/route.tcl flow/report_corners.tcl $(PART_COMMON)
+	$(call part_stage,flow/route.tcl,slow fast,1)
+	grep -E "^(timing|Design area|instances|\[INFO ANT-0002\]|\[INFO DRT-0199\])" $(PART)/logs/9_route.log
+
+# FINAL DATABASE AND GDS
+# Fill, the final database, DEF, netlist and SPEF come from one session.
+# The GDS is streamed from that DEF with the run-time platform's layer map.
+$(PART)/final.odb: $(PART)/9_route.odb flow/final.tcl flow/report_corners.tcl $(PART_COMMON)
+	$(call part_stage,flow/final.tcl,slow fast,1)
+	grep -E "^(timing|Design area|instances)" $(PART)/logs/final.log
+
+$(PART)/final.def $(PART)/final.v $(PART)/final.spef: $(PART)/final.odb ;
+
+$(PART)/final.gds: $(PART)/final.def flow/stream.py $(KIT_STAMP)
+	$(PYTHON) flow/stream.py --platform $(PLATFORM_DIR) --def $< --top nce_part \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+	  --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(PLATFORM_DIR)/gds/$(macro).gds) \
+	  --out $@ > $(PART)/logs/final_gds.log 2>&1 || (tail -20 $(PART)/logs/final_gds.log; exit 1)
+	tail -1 $(PART)/logs/final_gds.log
+
 $(PART)/reports/place.png: $(PART)/6_place.odb flow/image.tcl
 	$(call part_stage,flow/image.tcl)
 
@@ -93,12 +121,15 @@ nce_part-floorplan: $(PART)/4_pdn.odb
 nce_part-gpl: $(PART)/5_2_stitch.odb
 nce_part-place: $(PART)/6_place.odb $(PART)/reports/place.png nce_part-check-withdrawn
 nce_part-grt: $(PART)/7_grt.odb
+nce_part-cts: $(PART)/8_cts.odb
+nce_part-route: $(PART)/9_route.odb
+nce_part-final: $(PART)/final.odb $(PART)/final.def $(PART)/final.gds
 
 # ABSTRACT VIEWS
-# The top reads these in place of the partition. Each corner's Liberty is
-# written in a session of its own with only that corner loaded. They come
-# from the latest stage, which is global routing for now.
-nce_part_VIEW_SOURCE := $(PART)/7_grt.odb
+# The top reads these in place of the partition. They come from the final
+# database, and each corner's Liberty is written in a session of its own
+# with only that corner loaded.
+nce_part_VIEW_SOURCE := $(PART)/final.odb
 PART_VIEWS := $(PART)/views/nce_part.lef $(foreach corner,slow typ fast,$(PART)/views/nce_part_$(corner).lib)
 
 $(PART)/views/nce_part.lef: $(nce_part_VIEW_SOURCE) flow/nce_part/abstract.tcl
@@ -106,12 +137,15 @@ $(PART)/views/nce_part.lef: $(nce_part_VIEW_SOURCE) flow/nce_part/abstract.tcl
 	$(call part_stage,flow/nce_part/abstract.tcl)
 	grep "^abstract" $(PART)/logs/nce_part.log
 
-$(PART)/views/nce_part_%.lib: CORNER = $*
 $(PART)/views/nce_part_%.lib: $(nce_part_VIEW_SOURCE) flow/views.tcl $(PART_COMMON)
 	mkdir -p $(@D)
-	$(call part_stage,flow/views.tcl)
+	$(call part_stage,flow/views.tcl,$*,1)
 
 nce_part-views: $(PART_VIEWS)
+
+# SIGN-OFF
+nce_part-signoff: $(PART)/1_synth.v $(PART)/final.odb $(PART)/final.gds
+	$(SIGNOFF) run signoff/nce_part.toml -j $(JOBS) --out build/signoff/nce_part
 
 # WITHDRAWN MACRO
 nce_part-check-withdrawn: $(KIT_STAMP) $(PART)/1_synth.v $(PART)/6_place.odb

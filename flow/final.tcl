@@ -1,0 +1,43 @@
+source $::env(FLOW_DIR)/open.tcl
+source [file dirname [info script]]/report_corners.tcl
+
+set block [ord::get_db_block]
+set build $::env(BUILD_DIR)
+
+# FILL
+# Plain fill cells only: the kit's decap cells break M1.b.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# SUPPLY CHECK
+# Every supply pin, fill cells' included, must sit on a supply net.
+set floating {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend floating [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+if {[llength $floating]} {
+  error "[llength $floating] supply pins are unconnected, for example [lrange $floating 0 4]"
+}
+
+# OUTPUTS
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+
+# TIMING ON EXTRACTED WIRES
+# The kit's extraction rules are nominal at every corner, so the slow
+# corner reads up to 0.6 ns more setup slack here than at sign-off.
+define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+foreach name $corners {
+  read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $name] : {}}] $build/final.spef
+}
+report_corners final
+report_design_area
+puts "instances: [llength [$block getInsts]]"

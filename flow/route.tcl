@@ -1,0 +1,66 @@
+source $::env(FLOW_DIR)/open.tcl
+source [file dirname [info script]]/report_corners.tcl
+
+set block [ord::get_db_block]
+set reports $::env(BUILD_DIR)/reports
+
+# LAYER ADJUSTMENTS
+# The same as at the global route stage, which was judged on them.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$top_routing_layer 0.15
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corners route_grt
+
+# REPAIR ON ROUTED WIRES
+# The tree's wires are now routed, so setup and hold are repaired once more
+# at both corners before the wires are fixed.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.2 -repair_tns 100
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+check_placement -verbose
+report_corners route_repaired
+
+# ANTENNAS
+# The ratio margin leaves room for the detailed router's longer wires.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement -verbose
+
+# DETAILED ROUTE
+# The router takes its layers from open.tcl and reaches Metal1 pins from
+# Metal2. Antennas that the detailed wires still break get diodes and a
+# further routing round, at most two.
+set route_args [list -output_drc $reports/route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+foreach round {1 2} {
+  set violations [check_antennas -report_file $reports/route_antennas.rpt]
+  if {$violations == 0} break
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $reports/route_antennas.rpt
+
+# The router's patches are lost once parasitics are extracted, so the
+# database is written first.
+write_db $::env(STAGE_OUT)
+
+# TIMING ON EXTRACTED WIRES
+# The kit's extraction rules are nominal at every corner, so the slow
+# corner reads up to 0.6 ns more setup slack here than at sign-off.
+define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef $::env(BUILD_DIR)/[file rootname [file tail $::env(STAGE_OUT)]].spef
+write_spef $spef
+foreach name $corners {
+  read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $name] : {}}] $spef
+}
+report_corners route
+report_design_area
+puts "instances: [llength [$block getInsts]]"
