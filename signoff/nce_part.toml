@@ -212,3 +212,18 @@ sources.VSS = [
   ["TopMetal1", 401.68, 1144.29], ["TopMetal1", 477.28, 1144.29], ["TopMetal1", 552.88, 1144.29], ["TopMetal1", 628.48, 1144.29], ["TopMetal1", 704.08, 1144.29],
   ["TopMetal1", 779.68, 1144.29], ["TopMetal1", 855.28, 1144.29], ["TopMetal1", 930.88, 1144.29], ["TopMetal1", 1006.48, 1144.29], ["TopMetal1", 1082.08, 1144.29],
 ]
+
+# PROJECT CHECKS ON BAD INPUTS
+[[fault]]
+name = "withdrawn_macro_in_netlist"
+build = "cat tests/cases/withdrawn_macro.v >> build/nce_part/1_synth.v"
+command = "python3 flow/kit/check_withdrawn.py build/nce_part/1_synth.v"
+says = "holds the withdrawn macro"
+needs = ["build/nce_part/1_synth.v"]
+
+[[fault]]
+name = "rotated_sram"
+build = "openroad -no_init -no_splash -exit tests/faults/rotate_sram.tcl"
+command = "openroad -python -no_splash flow/check_targets.py nce_part build/nce_part/6_place.odb"
+says = "stands R90"
+needs = ["build/nce_part/6_place.odb"]
