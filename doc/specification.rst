@@ -408,6 +408,83 @@ APB reset, first access after it
     A transfer whose access phase starts in the first APB cycle after the APB
     reset ends waits for the idle handshake and then completes normally.
 
+Timing budgets
+--------------
+
+All budgets hold at the slow corner (1.08 V, 125 C) with 5% OCV, 0.3 ns of
+setup and 50 ps of hold uncertainty. Port delays count from the mean clock
+arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Outside delay
+     - Left inside
+     - How it is met
+   * - L1 port (``l1_*``)
+     - 6.3 ns in and out
+     - 3.1 ns
+     - the grant, response and request registers and the three controller
+       copies that use the grant sit under the north edge; no L1 path crosses
+       the top in one cycle
+   * - Fault and interrupt outputs
+     - 4.9 ns
+     - 4.5 ns
+     - straight from registers at the north edge
+   * - APB (``apb_*``, on ``pclk_i``)
+     - 11 ns in and out
+     - 13.7 ns
+     - covers the channel from the west edge
+   * - ``halt_i`` of each partition
+     - 3.3 ns (partition's input delay)
+     - top 3.0 ns, 0.3 ns for OCV between the levels
+     - ends on the issue valid registers beside the partition pins
+   * - Other partition ports
+     - 4.0 ns in the partition's constraints
+     - the rest of the cycle to the top
+     - every such port is registered at the partition edge
+
+The crossings between ``clk_i`` and ``pclk_i`` are bounded by a maximum delay,
+never cut by clock groups. The SRAMs give read data 6.4 to 7.3 ns after the
+clock at the slow corner, so their capture registers sit at the macro pins with
+no logic in front, and their inputs need about 1 ns of hold.
+
+Floorplan
+---------
+
+The partition outline is fixed by 52% placed utilization of its core:
+1150.08 x 1171.80 um, core 1129.92 x 1149.12 um. The weight buffer is a strip
+along the north edge. The two 512x64 (784.5 x 191.3 um) face each other across
+a 120 um channel that holds their capture registers (40 um halos and 40 um of
+rows), beside a 40 um routing corridor at the west edge. The 1024x16
+(236.8 x 336.5 um) stands in the north-east corner. No SRAM is rotated (R0 and
+MX only), because their Metal4 supply pins must cross the horizontal Metal5
+straps. Rows stop 4.8 um beside each macro and 40 um above and below, where the
+pins are. The PE array fills the south, and every signal pin is on the east
+edge within 250 um of the south-east corner.
+
+The top is about 3.46 x 2.42 mm (1.43:1). Half 0 stands on the west (partition
+0 north, R0; partition 1 south, MX) and half 1 on the east (partition 2 north,
+MY; partition 3 south, R180), so every pin cluster faces the centre column.
+Each pair is separated by a plain channel of 29.82 um. The column holds, from
+north to south, the L1 interface band, bank A, the centre band (bank mux,
+decoder, launch registers, address generators, comparator, requantizer and
+registers), and bank B, which mirrors bank A. The L1 port, the fault outputs,
+``irq_o``, ``clk_i`` and ``rst_ni`` are on the north edge of the column, the
+APB port with ``pclk_i`` and ``presetn_i`` on the west edge, and the scan and
+test ports on the south edge.
+
+Power
+-----
+
+The partition routes signals on Metal1 to Metal5. Its grid is Metal1 rails
+joined to vertical TopMetal1 straps, which are also its supply pins, with
+horizontal Metal5 straps over each SRAM's Metal4 supply pins. The top routes
+signals up to TopMetal1 and carries power on TopMetal2, joined to the
+partitions' TopMetal1 pins. The static IR-drop limit of 3% per rail is shared
+as 1.5% in each level.
+
 Test
 ----
 
