@@ -55,6 +55,15 @@ table.
      - 0
      - not run
      - 52.1%
+   * - part-signoff-3
+     - ``nce_part``
+     - sign-off, routed and filled
+     - +0.333
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 56.1%
    * - top-place-1
      - ``nce_top``
      - detailed placement
@@ -108,3 +117,4 @@ Records
 - ``part_grt.rst``: part-grt-1 and part-grt-2, rows beside the macros and the repair margin
 - ``bench_integration.rst``: bench-1 and bench-2, the first runs of the bench on the RTL
 - ``mutants.rst``: mutants-1 and mutants-2
+- ``part_signoff.rst``: part-signoff-1 to part-signoff-3, the SRAM clock pins, the wire scaling and SIGNOFF PASS
