@@ -9,7 +9,7 @@ TOP_COMMON := flow/nce_top/open.tcl constraints/nce_top.func.sdc constraints/nce
   $(PART_VIEW_DIR)/nce_part.lef $(PART_VIEW_DIR)/nce_part_slow.lib $(KIT_STAMP)
 TOP_OUTLINE := flow/nce_top/outline.tcl
 
-nce_top_PLACE_DENSITY := 0.55
+nce_top_PLACE_DENSITY := 0.65
 nce_top_SCAN_CHAINS := 8
 
 .PHONY: nce_top-floorplan nce_top-place nce_top-grt

@@ -25,13 +25,17 @@ foreach {name placement} $placements {
 cut_rows -row_min_width 14
 
 # PLAIN CHANNELS
-# An inclusive region keeps every cell of the netlist in the column, so the
-# channels and strips carry only routing. Buffers that the resizer adds later
-# join no group and may stand in their rows as repeaters. Soft blockages
-# over the channels made global placement diverge instead, because the cells
-# of the west ports were drawn into them.
+# An inclusive region keeps every cell of the netlist in the column above
+# the south band, so the channels and strips carry only routing. Buffers
+# that the resizer adds later join no group and may stand in their rows as
+# repeaters, and the south band keeps its rows for the buffers of the scan
+# ports. Blockages over the channels and strips, soft or hard, made global
+# placement diverge instead. Logic in the south band crossed bank B to
+# everything it served, and global routing overflowed in both banks and
+# both channels.
+lassign [dict get $regions south_band] x0 y0 x1 south_top
 set region [odb::dbRegion_create $block column]
-odb::dbBox_create $region $column_left $core_bottom $column_right $core_top
+odb::dbBox_create $region $column_left $south_top $column_right $core_top
 $region setRegionType INCLUSIVE
 set group [odb::dbGroup_create $region column]
 foreach inst [$block getInsts] {

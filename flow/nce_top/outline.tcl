@@ -1,5 +1,6 @@
 set block [ord::get_db_block]
 
+# ROUNDING
 proc round_up {value pitch {origin 0}} {
   expr {$origin + (($value - $origin + $pitch - 1) / $pitch) * $pitch}
 }
@@ -43,8 +44,9 @@ set track [ord::microns_to_dbu 0.42]
 # Each half is a pair of partitions stacked across a plain channel of at most
 # 30 um. Strips of 21 rows lie above and below each pair: the north-west one
 # carries the APB outputs, the others keep the floorplan symmetric about the
-# channels. The core is rounded up to whole rows at the north edge. The column between the halves holds one activation bank across
-# its width: a 512x64 and the 1024x16 with 40 um halos on every side.
+# channels. The column between the halves holds one activation bank across
+# its width: a 512x64 and the 1024x16 with 40 um halos on every side. The
+# core is rounded up to whole rows at the north edge.
 set margin_x [expr {21 * $site}]
 set margin_y [expr {3 * $row}]
 set halo_x [round_up [ord::microns_to_dbu 40.0] $site]
@@ -102,7 +104,9 @@ set band_half [expr {$channel / 2 + $pin_reach}]
 # Bank A stands north of the centre band and bank B mirrors it to the south.
 # In each bank the two 512x64 face each other across a channel of two halos
 # and 40 um of rows for their capture registers, and the 1024x16 stands east
-# of the pair with its pins towards the centre band's side of the bank. The
+# of the pair, level with the 512x64 next to the centre band, with its pins
+# facing the band. Rows left beside the 1024x16 then join the L1 band, not
+# the centre band, whose traffic would cross the 512x64 on Metal5 alone. The
 # 512x64 pair is sorted by name. Rows are kept whole, so positions are rounded
 # away from the centre.
 set capture [ord::microns_to_dbu 120.0]
@@ -114,8 +118,8 @@ set upper_a [round_up [expr {$lower_a + $data_height + $capture}] $row $core_bot
 set upper_b [round_down [expr {$centre - $band_half - $halo_y - $data_height}] $row $core_bottom]
 set lower_b [round_down [expr {$upper_b - $capture - $data_height}] $row $core_bottom]
 set bank_rows [dict create \
-  0 [list $upper_a R0 $lower_a MX [expr {$upper_a + $data_height - $check_height}] R0] \
-  1 [list $upper_b R0 $lower_b MX $lower_b MX]]
+  0 [list $upper_a R0 $lower_a MX $lower_a R0] \
+  1 [list $upper_b R0 $lower_b MX [expr {$upper_b + $data_height - $check_height}] MX]]
 
 # The netlist escapes the brackets of the generate index.
 set pairs [dict create 0 {} 1 {}]
@@ -150,7 +154,7 @@ if {$upper_a + $data_height + $halo_y > $core_top || $lower_b - $halo_y < $core_
 }
 
 # REGIONS
-# Boxes by name, in database units, for blockages, pins and reports.
+# Boxes by name, in database units, for pins and reports.
 set regions [dict create \
   west_channel [list $core_left [expr {$south_y + $part_height}] $column_left $north_y] \
   east_channel [list $column_right [expr {$south_y + $part_height}] $core_right $north_y] \
@@ -159,5 +163,7 @@ set regions [dict create \
   north_east_strip [list $column_right [expr {$north_y + $part_height}] $core_right $core_top] \
   south_east_strip [list $column_right $core_bottom $core_right $south_y] \
   north_band [list $column_left [expr {$upper_a + $data_height + $halo_y}] $column_right $core_top] \
+  bank_a [list $column_left [expr {$centre + $band_half}] $column_right [expr {$upper_a + $data_height + $halo_y}]] \
   centre_band [list $column_left [expr {$centre - $band_half}] $column_right [expr {$centre + $band_half}]] \
+  bank_b [list $column_left [expr {$lower_b - $halo_y}] $column_right [expr {$centre - $band_half}]] \
   south_band [list $column_left $core_bottom $column_right [expr {$lower_b - $halo_y}]]]

@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/outline.tcl
 # ROUGH PLACEMENT
 # Cells are spread once without pins so that the pin placer sees where each
 # net goes. Global placement starts afresh later.
-global_placement -skip_io -density 0.55
+global_placement -skip_io -density $::env(PLACE_DENSITY)
 
 # PORTS BY INTERFACE
 # The L1 port, the safety outputs, the core clock and its reset face the
