@@ -49,7 +49,10 @@ $(TOP)/5_2_stitch.odb: $(TOP)/5_1_gpl.odb flow/nce_top/scan_stitch.tcl $(TOP_COM
 $(TOP)/5_3_resized.odb: $(TOP)/5_2_stitch.odb flow/repair_design.tcl $(TOP_COMMON)
 	$(call top_stage,flow/repair_design.tcl)
 
-$(TOP)/6_place.odb: $(TOP)/5_3_resized.odb flow/detail_place.tcl $(TOP_COMMON)
+$(TOP)/5_4_timed.odb: $(TOP)/5_3_resized.odb flow/nce_top/repair_timing.tcl $(TOP_COMMON)
+	$(call top_stage,flow/nce_top/repair_timing.tcl)
+
+$(TOP)/6_place.odb: $(TOP)/5_4_timed.odb flow/detail_place.tcl $(TOP_COMMON)
 	$(call top_stage,flow/detail_place.tcl)
 	grep -E "^(wns|tns|worst slack|Design area)" $(TOP)/logs/6_place.log
 
