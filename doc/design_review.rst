@@ -52,8 +52,10 @@ when they changed the specification.
        address-generator copies hold through a multiplexer, and a registered copy
        stops the clock gates a cycle later. Top share 3.0 ns, partition input
        delay 3.3 ns.
-     - Flat timing through ``halt_i`` of each partition copy (not run yet);
-       ``replay`` checks that nothing issues in the cycle after the mismatch.
+     - ``replay`` checks that nothing issues in the cycle after the mismatch.
+       Flat timing through ``halt_i`` of each partition copy ran only on placed
+       netlists without parasitics (7.8 to 8.3 ns of slack); the routed flat
+       run waits for the routed top.
    * - R5
      - high
      - A START applied just before a 5 ns core reset is applied again after it on
@@ -84,28 +86,32 @@ when they changed the specification.
        0 that reaches the output stage clears every flop.
      - Under ``test_mode_i`` the synchronizer wrappers pass the resets straight
        through.
-     - Scan shift simulation through every chain (not written yet).
+     - ``make scan-sim-nce_part`` and ``make scan-sim-nce_top``: every chain of
+       both levels shifts a full-length alternating pattern.
    * - R9
      - high
      - Two stacked banks with the 1024x16 above each 512x64 pair leave about
        300 um of a 2,300 um column for all logic bands.
      - The 1024x16 stands beside its pair; the column is about 1.15 mm and the
        die about 3.4 x 2.4 mm.
-     - First top floorplan to global placement and global route.
+     - Runs top-place-3 and top-grt-2 (runs/top_place.rst): the bands fit,
+       and bank A still overflows vertically at global route.
    * - R10
      - medium
      - The APB's 83 nets need 87 to 99% of the usable east-west tracks of a
        30 um channel.
      - Inputs through the channel between partitions 0 and 1, outputs through
        the strip between partition 0 and the north edge.
-     - Global route of the first top placement with channel overflow reported.
+     - Runs top-grt-1 (overflow in both channels) and top-grt-2 (93.8% of the
+       horizontal tracks, no overflow).
    * - R11
      - high
      - Two 512x64 side by side do not fit a 1.1 mm partition, so one would be
        rotated and its Metal4 supply pins would get no via from Metal5 straps.
      - No SRAM is rotated; the weight buffer is a strip along the north edge.
-     - ``check_power_grid`` on each supply net of the partition floorplan, and the
-       floorplan check of macro orientation in CI.
+     - ``check_power_grid`` on each supply net of the partition floorplan, the
+       floorplan check of macro orientation in CI, and the partition's grid and
+       IR-drop checks in run part-signoff-3.
    * - S1
      - medium
      - The bench can't see the issue cycles inside the engine, so it can't

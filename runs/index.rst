@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow or of the sign-off that decided something.
 Slacks are at the slow corner (1.08 V, 125 C) in mode ``func`` with 5% OCV and
 the specification's uncertainty; before the clock tree the clocks are ideal.
-Area is the placed utilization of the core. A record of each run follows the
+Area is the placed utilization of the core; for the top, the figure that
+report_design_area prints. A record of each run follows the
 table.
 
 .. list-table::
@@ -73,6 +74,42 @@ table.
      - not run
      - not run
      - 79% of the column rows
+   * - top-grt-1
+     - ``nce_top``
+     - global route
+     - -21.7
+     - -7866
+     - -0.34
+     - 660 tracks
+     - not run
+     - 79%
+   * - top-place-2
+     - ``nce_top``
+     - detailed placement
+     - -0.62
+     - -0.87
+     - -0.20
+     - not run
+     - not run
+     - 78%
+   * - top-grt-2
+     - ``nce_top``
+     - global route
+     - -11.0
+     - -2421
+     - +0.02
+     - 3,781 tracks
+     - not run
+     - 78%
+   * - top-place-3
+     - ``nce_top``
+     - detailed placement
+     - +0.016
+     - 0
+     - -0.20
+     - not run
+     - not run
+     - 78%
    * - bench-1
      - both
      - RTL bench, 12 runs
@@ -117,4 +154,5 @@ Records
 - ``part_grt.rst``: part-grt-1 and part-grt-2, rows beside the macros and the repair margin
 - ``bench_integration.rst``: bench-1 and bench-2, the first runs of the bench on the RTL
 - ``mutants.rst``: mutants-1 and mutants-2
+- ``top_place.rst``: top-place-1 to top-place-3, top-grt-1 and top-grt-2
 - ``part_signoff.rst``: part-signoff-1 to part-signoff-3, the SRAM clock pins, the wire scaling and SIGNOFF PASS

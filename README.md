@@ -12,24 +12,25 @@ MACs per cycle); in redundancy mode half 1 repeats half 0's tile one cycle later
 and a mismatch replays the tile (32 MACs per cycle). The engine uses 18 SRAM
 macros (512x64 and 1024x16 only; the release withdraws the 1024x64).
 
-![Placed top level, run top-place-1](runs/nce_top_placed.png)
+![Placed top level, run top-place-3](runs/nce_top_placed.png)
 
 The design is **not signed off**. The partition `nce_part` gives SIGNOFF PASS
-(run part-signoff-3); the top `nce_top` has been taken through placement and
-global routing only, so the engine as a whole is open. The table gives what has
+(run part-signoff-3); the top `nce_top` has been taken through placement,
+and its global route still overflows over bank A (run top-grt-2), so the engine
+as a whole is open and the top's sign-off has not been run. The table gives what has
 been measured, with the run that gave it (runs/index.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 9.71 ns at the slow corner with 5% OCV, 0.3 ns setup uncertainty | partition: +0.333 ns setup, routed and extracted; top: -0.52 ns after placement | part-signoff-3, top-place-1 |
+| Core clock | 9.71 ns at the slow corner with 5% OCV, 0.3 ns setup uncertainty | partition: +0.333 ns setup, routed and extracted; top: +0.016 ns after placement, ideal clocks | part-signoff-3, top-place-3 |
 | Hold, slow and fast corners | 50 ps uncertainty | partition: +0.048 ns | part-signoff-3 |
 | Throughput, performance mode | 16 MACs per cycle per channel | 16.00 | bench `perf_workload` |
 | Throughput, redundancy mode | 8 MACs per cycle per channel | 8.00 | bench `redundant_workload` |
 | Read latency | 4 cycles (weights), 5 (activations) | cycle-exact against the model in 12 runs | bench, all runs |
 | Halt after a mismatch | next cycle, both halves and all address-generator copies | cycle-exact against the model | bench `replay` |
 | Partition utilization | 52% | 52.0% placed, 56.1% after the clock tree and repair | part-place-2, part-signoff-3 |
-| Top outline | near 1.4:1 | 3463 x 2415 um (1.43) | top-place-1 |
-| Channels between partitions | at most 30 um | 29.82 um | top-place-1 |
+| Top outline | near 1.4:1 | 3463 x 2415 um (1.43) | top-place-3 |
+| Channels between partitions | at most 30 um | 29.82 um, 93.8% of horizontal tracks used | top-place-3, top-grt-2 |
 | Static IR drop | 3% per rail, 1.5% per level | partition: 0.09%; top not measured | part-signoff-3 |
 | Scan | 8 chains per partition and 8 at the top | 8 + 32 chains, shift simulation passes | `make scan-sim-nce_part`, `make scan-sim-nce_top` |
 | Cells, partition | about 16,000 (limit 48,000 synthesized) | 16,429 synthesized | part-signoff-3 |
