@@ -657,7 +657,7 @@ class Engine:
         elif address == QUANT:
             self.quant = data & QUANT_MASK
 
-    # SCHEDULE HELPERS
+    # SCHEDULE FUNCTIONS
     def _put(self, kind, cycle, item):
         self.timed[(kind, cycle)].append(item)
 
