@@ -52,6 +52,8 @@ SG13G2 kit with the OpenROAD-flow-scripts platform files (`$PDK_ROOT`,
 | `make nce_part-place`, `make nce_top-place` | a level through detailed placement |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make checks` | four-state simulation, scan shift simulation, flat timing and the targets report |
+| `make signoff` | every level from the kit script, the sign-off of each level and the checks (hours; the top stops after global routing for now) |
+| `make handoff-nce_part` | the partition's GDS, LEF, Liberty, netlist, SPEF and constraints in build/handoff |
 | `signoff run signoff/nce_part.toml` | the sign-off of a level, after its flow has run |
 
 The kit script (`flow/kit/build_platform.py`) builds the flow's run-time
@@ -62,5 +64,6 @@ platform under build/ without the withdrawn macro and runs first in every build.
 - doc/specification.rst: the design's specification, cycle by cycle
 - doc/interface.rst: ports, registers, and the outcome where requests meet
 - doc/design_review.rst: the review findings and what covers each
+- doc/integration.rst: clocks, resets, the L1 port, power, scan and the hand-off views
 - doc/reference_model.rst, doc/protocol_model.rst: the reference model and the Murphi models
 - runs/index.rst: the run table and records
