@@ -18,7 +18,9 @@ The design is **not signed off**. The partition `nce_part` gives SIGNOFF PASS
 (run part-signoff-3); the top `nce_top` has been taken through placement,
 and its global route still overflows over bank A (run top-grt-2), so the engine
 as a whole is open and the top's sign-off has not been run. The table gives what has
-been measured, with the run that gave it (runs/index.rst).
+been measured, with the run that gave it (runs/index.rst); the partition's
+figures come from its layout at commit 3f1c6a0 and the top's placement from
+commit 2e1226d.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -37,6 +39,9 @@ been measured, with the run that gave it (runs/index.rst).
 | DRC and LVS, partition | clean | clean | part-signoff-3 |
 | Cells, top | about 13,000 (limit 39,000 synthesized) | 36,916 synthesized | `make nce_top-synth` |
 | Withdrawn 1024x64 | in no netlist, DEF or GDS | none found | `make ci` (ci-withdrawn) |
+| Control outputs after reset | never unknown | none unknown in a four-state run | `make xprop` |
+| Flat timing across both levels | setup and hold at both corners, both modes | not run: the top is not routed | none |
+| Top sign-off | SIGNOFF PASS | not run | none |
 
 ## Using it
 
