@@ -58,7 +58,12 @@ cleared the channels but not bank A:
      - 28 min
      - 34 min
 
-The timing of both global routes (-21.7 and -11.0 ns) reflects the overflowed
+A third trial (top-grt-3, another uncommitted outline change) brought the
+named regions to 1,992 tracks of overflow, still over bank A (1,762 vertical,
+224 horizontal), with both channels clear (89.2% and 70.5% of their horizontal
+tracks).
+
+The timing of these global routes (-21.7 and -11.0 ns) reflects the overflowed
 detours, not the logic, and was not repaired. The channels answer design
 review items R9 and R10 for this floorplan: the APB inputs and everything else
 that crosses between partitions 0 and 1 fit in a 29.82 um channel at 93.8% of
