@@ -9,6 +9,8 @@ TOP_COMMON := flow/nce_top/open.tcl constraints/nce_top.func.sdc constraints/nce
   $(PART_VIEW_DIR)/nce_part.lef $(PART_VIEW_DIR)/nce_part_slow.lib $(KIT_STAMP)
 TOP_OUTLINE := flow/nce_top/outline.tcl
 
+# The column is packed at 0.65, because its worst paths are bound by wire
+# between the bands.
 nce_top_PLACE_DENSITY := 0.65
 nce_top_SCAN_CHAINS := 8
 
@@ -56,8 +58,8 @@ $(TOP)/6_place.odb: $(TOP)/5_4_timed.odb flow/detail_place.tcl $(TOP_COMMON)
 	$(call top_stage,flow/detail_place.tcl)
 	grep -E "^(wns|tns|worst slack|Design area)" $(TOP)/logs/6_place.log
 
-$(TOP)/reports/place.png: $(TOP)/6_place.odb flow/image.tcl
-	$(call top_stage,flow/image.tcl)
+$(TOP)/reports/place.png: $(TOP)/6_place.odb flow/nce_top/image.tcl
+	$(call top_stage,flow/nce_top/image.tcl)
 
 $(TOP)/7_grt.odb: $(TOP)/6_place.odb flow/nce_top/global_route.tcl $(TOP_OUTLINE) $(TOP_COMMON)
 	$(call top_stage,flow/nce_top/global_route.tcl)

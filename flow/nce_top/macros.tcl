@@ -46,12 +46,16 @@ foreach inst [$block getInsts] {
 puts "cells held in the column: [llength [$group getInsts]]"
 
 # Global placement inside a region sees the SRAMs but not the rows cut
-# around them, so each SRAM's halo is a hard blockage as well.
+# around them, so each SRAM's halo is a hard blockage as well. The 1024x16's
+# blockage reaches across the corridor to the 512x64 pair, which keeps the
+# corridor free for routing.
 foreach {name placement} $placements {
   set inst [$block findInst $name]
-  if {[[$inst getMaster] getName] ne $part_master} {
+  set master [[$inst getMaster] getName]
+  if {$master ne $part_master} {
     set box [$inst getBBox]
-    odb::dbBlockage_create $block [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+    set west [expr {$master eq $check_master ? $data_x + [round_up $data_width $site] : [$box xMin] - $halo_x}]
+    odb::dbBlockage_create $block $west [expr {[$box yMin] - $halo_y}] \
       [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]
   }
 }

@@ -45,15 +45,20 @@ set track [ord::microns_to_dbu 0.42]
 # 30 um. Strips of 21 rows lie above and below each pair: the north-west one
 # carries the APB outputs, the others keep the floorplan symmetric about the
 # channels. The column between the halves holds one activation bank across
-# its width: a 512x64 and the 1024x16 with 40 um halos on every side. The
-# core is rounded up to whole rows at the north edge.
+# its width: a 512x64 and the 1024x16 with 40 um halos, and between them a
+# corridor of three halos without cells. Bank A blocks Metal1 to Metal4, so
+# the traffic between the L1 band and the centre band crosses it on
+# TopMetal1 and in the corridors. With a corridor of one halo, global
+# routing overflowed by 1,760 tracks over bank A. The core is rounded up to
+# whole rows at the north edge.
 set margin_x [expr {21 * $site}]
 set margin_y [expr {3 * $row}]
 set halo_x [round_up [ord::microns_to_dbu 40.0] $site]
 set halo_y [ord::microns_to_dbu 40.0]
 set channel [round_down [ord::microns_to_dbu 30.0] $track]
 set strip [expr {21 * $row}]
-set column [expr {3 * $halo_x + [round_up $data_width $site] + [round_up $check_width $site]}]
+set corridor [expr {3 * $halo_x}]
+set column [expr {2 * $halo_x + $corridor + [round_up $data_width $site] + [round_up $check_width $site]}]
 set die_width [expr {2 * $margin_x + 2 * $part_width + $column}]
 set core_height [round_up [expr {2 * $strip + 2 * $part_height + $channel}] $row]
 set die_height [expr {2 * $margin_y + $core_height}]
@@ -84,10 +89,17 @@ foreach name [dict get $instances $part_master] {
   }
 }
 
-# CENTRE BAND
-# The band between the banks faces all four pin clusters, so its half height
-# is half the channel plus the reach of the partition's pins from its south
-# edge.
+# BANDS AND BANKS
+# The L1 band under the north edge is 300 um tall, because the registers
+# behind the L1 port must sit within about 250 um of its pins. Bank A stands
+# below it and bank B mirrors bank A about the centre line of the channels.
+# The centre band between the banks must face all four pin clusters, so it
+# reaches at least half the channel plus the reach of the partition's pins
+# from its south edge. In each bank the two 512x64 face each other across a
+# channel of two halos and 40 um of rows for their capture registers, and
+# the 1024x16 stands east of the pair, level with the outer 512x64, with its
+# pins towards the centre band. The 512x64 pair is sorted by name. Rows are
+# kept whole, so positions are rounded away from the centre.
 set pin_reach 0
 foreach mterm [[$db findMaster $part_master] getMTerms] {
   if {[$mterm getSigType] in {POWER GROUND}} continue
@@ -98,28 +110,25 @@ foreach mterm [[$db findMaster $part_master] getMTerms] {
   }
 }
 set centre [expr {$south_y + $part_height + $channel / 2}]
-set band_half [expr {$channel / 2 + $pin_reach}]
-
-# ACTIVATION BANKS
-# Bank A stands north of the centre band and bank B mirrors it to the south.
-# In each bank the two 512x64 face each other across a channel of two halos
-# and 40 um of rows for their capture registers, and the 1024x16 stands east
-# of the pair, level with the 512x64 next to the centre band, with its pins
-# facing the band. Rows left beside the 1024x16 then join the L1 band, not
-# the centre band, whose traffic would cross the 512x64 on Metal5 alone. The
-# 512x64 pair is sorted by name. Rows are kept whole, so positions are rounded
-# away from the centre.
+set l1_band [ord::microns_to_dbu 300.0]
 set capture [ord::microns_to_dbu 120.0]
 set data_x [expr {$column_left + $halo_x}]
 set check_x [expr {$column_right - $halo_x - [round_up $check_width $site]}]
 
-set lower_a [round_up [expr {$centre + $band_half + $halo_y}] $row $core_bottom]
-set upper_a [round_up [expr {$lower_a + $data_height + $capture}] $row $core_bottom]
-set upper_b [round_down [expr {$centre - $band_half - $halo_y - $data_height}] $row $core_bottom]
-set lower_b [round_down [expr {$upper_b - $capture - $data_height}] $row $core_bottom]
+set upper_a [round_down [expr {$core_top - $l1_band - $halo_y - $data_height}] $row $core_bottom]
+set lower_a [round_down [expr {$upper_a - $capture - $data_height}] $row $core_bottom]
+set upper_b [round_down [expr {2 * $centre - $lower_a - $data_height}] $row $core_bottom]
+set lower_b [round_down [expr {2 * $centre - $upper_a - $data_height}] $row $core_bottom]
+set band_half [expr {$lower_a - $halo_y - $centre}]
+if {$band_half < $channel / 2 + $pin_reach} {
+  error "the centre band reaches [ord::dbu_to_microns $band_half] um from the centre line, the partition pins [ord::dbu_to_microns [expr {$channel / 2 + $pin_reach}]] um"
+}
+if {$lower_b - $halo_y < $core_bottom} {
+  error "bank B leaves the core"
+}
 set bank_rows [dict create \
-  0 [list $upper_a R0 $lower_a MX $lower_a R0] \
-  1 [list $upper_b R0 $lower_b MX [expr {$upper_b + $data_height - $check_height}] MX]]
+  0 [list $upper_a R0 $lower_a MX [expr {$upper_a + $data_height - $check_height}] R0] \
+  1 [list $upper_b R0 $lower_b MX $lower_b MX]]
 
 # The netlist escapes the brackets of the generate index.
 set pairs [dict create 0 {} 1 {}]
@@ -149,10 +158,6 @@ foreach bank {0 1} {
   dict set placements [lindex [dict get $checks $bank] 0] [list $check_x $check_y $check_orient]
 }
 
-if {$upper_a + $data_height + $halo_y > $core_top || $lower_b - $halo_y < $core_bottom} {
-  error "the banks and the centre band don't fit the column"
-}
-
 # REGIONS
 # Boxes by name, in database units, for pins and reports.
 set regions [dict create \
@@ -163,7 +168,7 @@ set regions [dict create \
   north_east_strip [list $column_right [expr {$north_y + $part_height}] $core_right $core_top] \
   south_east_strip [list $column_right $core_bottom $core_right $south_y] \
   north_band [list $column_left [expr {$upper_a + $data_height + $halo_y}] $column_right $core_top] \
-  bank_a [list $column_left [expr {$centre + $band_half}] $column_right [expr {$upper_a + $data_height + $halo_y}]] \
-  centre_band [list $column_left [expr {$centre - $band_half}] $column_right [expr {$centre + $band_half}]] \
-  bank_b [list $column_left [expr {$lower_b - $halo_y}] $column_right [expr {$centre - $band_half}]] \
+  bank_a [list $column_left [expr {$lower_a - $halo_y}] $column_right [expr {$upper_a + $data_height + $halo_y}]] \
+  centre_band [list $column_left [expr {$upper_b + $data_height + $halo_y}] $column_right [expr {$lower_a - $halo_y}]] \
+  bank_b [list $column_left [expr {$lower_b - $halo_y}] $column_right [expr {$upper_b + $data_height + $halo_y}]] \
   south_band [list $column_left $core_bottom $column_right [expr {$lower_b - $halo_y}]]]
