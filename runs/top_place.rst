@@ -70,3 +70,10 @@ that crosses between partitions 0 and 1 fit in a 29.82 um channel at 93.8% of
 its horizontal tracks. Bank A's vertical overflow, where the column's nets cross
 the SRAM strip, is the next floorplan work, and no detailed routing of the top
 has been run.
+
+A later floorplan (commit 9a10652: 300 um L1 band, 120 um corridor through the
+banks, die 3543.84 x 2555.28 um, 1.39:1) placed at -0.002 ns worst slack
+(TNS -0.004 ns) after the setup repair, and its global route overflowed by 46
+tracks, all over bank A, with -6.4 ns of unrepaired slack on the detoured
+stream-controller nets (top-place-4, top-grt-4). The README's top outline
+figures are those of top-place-3.
