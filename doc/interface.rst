@@ -223,8 +223,8 @@ effect.
      - ``DIAG``
      - RW
      - 0
-     - [6:0] ``BIT``, [9:8] ``PART``, [16] ``ARM`` (clears when used),
-       [17] ``PERSIST``
+     - [6:0] ``BIT`` (0 to 95 a data bit, 96 the clip flag), [9:8] ``PART``,
+       [16] ``ARM`` (clears when used), [17] ``PERSIST``
    * - 0x30
      - ``PERF_CYCLES``
      - R

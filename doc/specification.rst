@@ -560,8 +560,11 @@ Diagnostics
 
 ``DIAG`` flips bit ``BIT`` of the first drained beat of partition ``PART`` as
 the top registers it, once when ``ARM`` is set (``ARM`` then clears) or on every
-tile while ``PERSIST`` is set. In redundancy mode this gives a mismatch and a
-replay. In performance mode the flipped bit reaches the output.
+tile while ``PERSIST`` is set. ``BIT`` 0 to 95 selects a data bit; ``BIT`` 96
+selects the beat's clip flag, as the comparator and the tile's clip status see
+it; 97 to 127 flip nothing. In redundancy mode a flip gives a mismatch and a
+replay. In performance mode a flipped data bit reaches the output, and a
+flipped clip flag the tile's clip status.
 
 Throughput
 ----------
@@ -581,3 +584,10 @@ The RTL is frozen at commit c56c220, with ``CHANNELS`` = 4 and the partition
 outline above, which 52% placed utilization of the first placed partition
 fixed. From there on an RTL change needs a reason from a report, a review
 finding or a failing test, and is recorded with it.
+
+Changes after the freeze:
+
+- ``DIAG`` ``BIT`` 96 flips the first beat's clip flag (section Diagnostics),
+  in the comparator alone. Reason: the partner comparison of the clip flags
+  (design review, R17) was exercised by no run, since partners that agree on
+  their data agree on their clip flags, so no legal stimulus reached it.

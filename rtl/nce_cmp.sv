@@ -36,11 +36,16 @@ module nce_cmp
   localparam int BEATS = 4;
 
   // DIAGNOSTIC FLIP
+  // BIT below DRAIN_WIDTH flips that data bit of the beat; BIT equal to
+  // DRAIN_WIDTH flips the beat's clip flag, so that the comparison of the
+  // partners' clip flags can be exercised; higher values flip nothing.
   logic [DRAIN_WIDTH-1:0] flip;
+  logic                   flip_sat;
   logic [3:0]             valid_q;
   logic [3:0]             first_beat;
 
   assign flip = (diag_bit_i < 7'(DRAIN_WIDTH)) ? (DRAIN_WIDTH'(1) << diag_bit_i) : '0;
+  assign flip_sat = (diag_bit_i == 7'(DRAIN_WIDTH));
   assign first_beat = drn_valid_i & ~valid_q;
   assign diag_used_o = diag_arm_i & first_beat[diag_part_i];
 
@@ -66,6 +71,7 @@ module nce_cmp
     logic                   drain_clock;
     logic                   buffer_clock;
     logic                   flip_here;
+    logic                   sat_in;
     logic [DRAIN_WIDTH-1:0] drain_q;
     logic [DRAIN_WIDTH-1:0] buffer_q [BEATS-1];
     logic                   sat_q;
@@ -73,6 +79,7 @@ module nce_cmp
     logic                   tile_sat_q;
 
     assign flip_here = (diag_arm_i | diag_persist_i) & first_beat[part] & (diag_part_i == part);
+    assign sat_in = drn_sat_i[part] ^ (flip_here & flip_sat);
 
     nce_clock_gate u_drain_gate (
       .clk_i         (clk_i),
@@ -83,7 +90,7 @@ module nce_cmp
 
     always_ff @(posedge drain_clock) begin
       drain_q <= flip_here ? (drn_data_i[part] ^ flip) : drn_data_i[part];
-      sat_q <= drn_sat_i[part];
+      sat_q <= sat_in;
     end
 
     nce_clock_gate u_buffer_gate (
@@ -106,7 +113,7 @@ module nce_cmp
       if (!rst_ni) begin
         tile_sat_q <= 1'b0;
       end else if (first_beat[part]) begin
-        tile_sat_q <= drn_sat_i[part];
+        tile_sat_q <= sat_in;
       end else if (drn_valid_i[part]) begin
         tile_sat_q <= tile_sat_q | drn_sat_i[part];
       end
