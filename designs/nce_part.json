@@ -40,7 +40,7 @@
       "+test=perf_workload",
       "+test=redundant_workload",
       "+test=ecc",
-      "+test=replay,case_bank_release",
+      "+test=replay,case_bank_release,clip_flag",
       "+test=replay_limit",
       "+test=saturation,saturation_recovered",
       "+test=step_index",

@@ -176,8 +176,13 @@ when they changed the specification.
      - Each partition drains a clip flag with every beat (``drn_sat_o``). The
        comparator compares it between partners like a data bit, and
        ``STATUS.SAT`` is set when a tile commits with a clip in a partition
-       whose results are committed.
-     - ``saturation_recovered``; ``saturation``.
+       whose results are committed. ``DIAG.BIT`` 96 flips a clip flag, since
+       no legal stimulus makes partners' flags differ.
+     - ``saturation_recovered`` and ``saturation`` for the flag.
+       ``clip_flag`` for the flags' partner comparison (a flip in partition
+       0 and in partition 3 each replays tile 0) and for the clip status in
+       performance mode. It fails with the flags left out of the comparison
+       or of the clip status (runs bench-3, clip-fault-1 to clip-fault-3).
    * - S1
      - medium
      - The bench can't see the issue cycles inside the engine, so it can't

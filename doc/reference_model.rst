@@ -11,7 +11,7 @@ and the expected port trace that the testbench checks cycle by cycle.
   L1 memory, grant pattern, APB master and reset inputs).
 - ``model/hsiao.py`` holds the Hsiao (72,64) code with the columns of the
   specification's data layout.
-- ``model/gen_cases.py`` writes ``tests/cases/NAME/`` for the nineteen cases.
+- ``model/gen_cases.py`` writes ``tests/cases/NAME/`` for the twenty cases.
   ``--check`` regenerates them into a scratch folder and fails on any
   difference from the committed files.
 - ``model/tests/`` holds the model's own tests
@@ -158,7 +158,7 @@ reading below. Each is a named constant or one place in the code.
   nothing, also while busy.
 - When a descriptor is refused for both reasons, both ``ERR_CFG`` and
   ``ERR_MODE`` are set.
-- ``DIAG.BIT`` from 96 to 127 flips nothing, but ``ARM`` is still used up. A
+- ``DIAG.BIT`` from 97 to 127 flips nothing, but ``ARM`` is still used up. A
   ``DIAG`` write in the cycle in which ``ARM`` is used wins over the clear.
 - The core's request synchronizer and its acknowledge reset to 1, with the
   error flag set. The acknowledge follows the synchronized request one cycle
@@ -180,8 +180,10 @@ reading below. Each is a named constant or one place in the code.
   stop, while its words are dropped.
 - The clip flags of a tile are computed with its sums. A partition's flag for
   pixel column j is set when any of its channels clipped in that column, and
-  the comparator compares the flags of partners with the data. ``DIAG`` flips
-  data bits only, so no run makes the flags of partners differ.
+  the comparator compares the flags of partners with the data. ``DIAG.BIT``
+  96 (``DIAG_CLIP_BIT``) flips partition ``PART``'s flag for pixel column 0,
+  the first drained beat, at the point where a data bit would flip, so the
+  comparison and the commit's clip status both see the flipped flag.
 - The APB side loads the held direction, address and data when it raises the
   request, not when the access phase begins, so they never change while the
   core may still act on a request or hold its acknowledge.
@@ -318,9 +320,20 @@ Runs
        of a job, followed by a refused start and a job with reload (second
        bench only)
      - 5,826
+   * - ``clip_flag``
+     - ``DIAG.BIT`` 96 on the first beat's clip flag. In redundancy mode the
+       flip sets partition 0's flag in a tile that does not clip, and clears
+       partition 3's in a tile that clips in every partition. Each gives one
+       mismatch and a replay of tile 0, and ``SAT`` follows the replayed
+       tile. ``BIT`` 97 in partition 1 flips nothing and clears ``ARM``. In
+       performance mode the flip sets ``SAT`` for a job that does not clip
+       (partition 2). A job whose only clip is output channel 5 at pixel 0
+       (partition 1) sets ``SAT``, and the same job with that flag flipped
+       leaves it clear. Results exact throughout, ``MISMATCH_COUNT`` 2
+     - 10,128
 
-The nineteen cases total 204,699 core cycles. The sign-off allows twelve runs,
-so the run list chains ``replay,case_bank_release``,
+The twenty cases total 214,827 core cycles. The sign-off allows twelve runs,
+so the run list chains ``replay,case_bank_release,clip_flag``,
 ``saturation,saturation_recovered``, ``mode_refusal,weights_after_reset``,
 ``core_reset,core_reset_window`` and ``apb_reset,apb_reset_payload``.
 ``voter_upset`` and ``job_mix`` are not in the list.

@@ -1536,9 +1536,69 @@ BAND_WEIGHTS = 0x4000
 BAND_INPUTS = 0x6000
 
 
+CLIP_CHANNEL = 5    # output group 0, weight row 1: partition 1, and 3 in redundancy mode
+
+
+def one_clip_layer():
+    """Four pixels in which only output channel CLIP_CHANNEL clips, at pixel 0, one step past the positive limit."""
+    aim = DIRECTIONS[CLIP_CHANNEL]
+    dots = [int(np.dot(aim, other)) for other in DIRECTIONS]
+    return near_limit_layer([[dots[CLIP_CHANNEL] - 1] + [NEAR_LIMIT_MARGIN] * 3], [[aim] + [(0, 0)] * 3])
+
+
+def clip_flag():
+    rng = np.random.default_rng(137)
+    plain = random_layer(rng, 1, 2, 4, 1)
+    clipping = one_clip_layer()
+    recovered, _ = saturation_layers()
+    sums = clipping.sums()
+    assert [tuple(index) for index in np.argwhere(np.abs(sums) == nce.ACC_MAX)] == [(0, 0, CLIP_CHANNEL)]
+    places = {plain: (WEIGHT_BASE, INPUT_BASE, quant(7, 12, -2)),
+              clipping: (WEIGHT_BASE + 0x1000, INPUT_BASE + 0x400, quant(1, 17, 0)),
+              recovered: (WEIGHT_BASE + 0x800, INPUT_BASE + 0x100, quant(1, 17, 0))}
+    case = Case("clip_flag")
+    for layer, (weights, inputs, _) in places.items():
+        case.place(layer.weight_image(weights))
+        case.place(layer.input_image(inputs))
+    case.begin()
+
+    def job(ctrl, layer, diag, mismatches, saturated, output):
+        weights, inputs, quant_value = places[layer]
+        case.configure(ctrl | IRQ_EN, layer, weights, inputs, output, quant_value)
+        if diag is not None:
+            case.write(DIAG, diag)
+        _, before = case.start()
+        case.wait_job()
+        assert len(case.log("start", before)) == 1
+        assert [entry[2] for entry in case.log("mismatch", before)] == mismatches
+        case.check_outputs(layer, output, quant_value)
+        wmode = nce.WMODE if ctrl & RED else 0
+        case.read(STATUS, expect=nce.DONE | nce.WVALID | wmode | (nce.SAT if saturated else 0))
+        if diag is not None:
+            case.read(DIAG, expect=diag & ~nce.DIAG_ARM)
+        case.write(STATUS, nce.STATUS_W1C)
+
+    # Redundancy mode: a clip flag set by the flip, then one cleared by it in
+    # a tile that clips everywhere, each a mismatch and a replay; BIT 97 flips
+    # nothing
+    job(RED | RELOAD, plain, diag_value(0, nce.DIAG_CLIP_BIT), [0], False, OUTPUT_BASE)
+    job(RED, plain, diag_value(1, nce.DIAG_CLIP_BIT + 1), [], False, OUTPUT_BASE + 0x40)
+    job(RED | RELOAD, recovered, diag_value(3, nce.DIAG_CLIP_BIT), [0], True, OUTPUT_BASE + 0x80)
+    case.read(MISMATCH_COUNT, expect=2)
+
+    # Performance mode: the flip reaches STATUS.SAT alone, in both directions
+    job(PERF | RELOAD, plain, diag_value(2, nce.DIAG_CLIP_BIT), [], True, OUTPUT_BASE + 0xC0)
+    job(PERF | RELOAD, clipping, None, [], True, OUTPUT_BASE + 0x100)
+    job(PERF, clipping, diag_value(1, nce.DIAG_CLIP_BIT), [], False, OUTPUT_BASE + 0x140)
+    case.read(MISMATCH_COUNT, expect=2)
+    flips = [entry[2][1:] for entry in case.log("flip")]
+    assert flips == [(0, 96), (1, 97), (3, 96), (2, 96), (1, 96)], flips
+    return case
+
+
 CASES = [perf_workload, redundant_workload, ecc, replay, replay_limit, saturation, step_index,
          mode_refusal, core_reset, apb_reset, grants, registers, case_bank_release, core_reset_window,
-         apb_reset_payload, weights_after_reset, voter_upset, saturation_recovered, job_mix]
+         apb_reset_payload, weights_after_reset, voter_upset, saturation_recovered, job_mix, clip_flag]
 
 
 def compare_folders(built, committed):

@@ -42,6 +42,7 @@ QUANT_MASK = 0xFF1FFFFF
 DIAG_MASK = 0x3037F
 DIAG_ARM = 1 << 16
 DIAG_PERSIST = 1 << 17
+DIAG_CLIP_BIT = 96
 
 BUSY = 1 << 0
 DONE = 1 << 1
@@ -101,7 +102,6 @@ SAT_VISIBLE = 1          # STATUS.SAT after the commit of a tile with a clip fla
 # Readings of points that the specification leaves open
 WDATA_ON_READ_HOLDS = True    # l1_wdata_o keeps the last write data while a read is presented
 READ_ONLY_WRITE_ERROR = False  # a write to PERF_CYCLES or ID completes without PSLVERR
-DIAG_BIT_LIMIT = DRAIN_BITS    # DIAG.BIT 96 to 127 flips nothing
 
 
 def saturate(value):
@@ -536,9 +536,11 @@ class Engine:
             part = self.diag >> 8 & 0x3
             bit = self.diag & 0x7F
             if part // 2 == half and self.diag & (DIAG_ARM | DIAG_PERSIST):
-                if bit < DIAG_BIT_LIMIT:
+                if bit < DRAIN_BITS:
                     tile.drain[part, 0, bit // 24] ^= 1 << (bit % 24)
                     tile.drain[part, 0, bit // 24] = _wrap24(tile.drain[part, 0, bit // 24])
+                elif bit == DIAG_CLIP_BIT:
+                    tile.clipped[part, 0] = not tile.clipped[part, 0]
                 self.log.append((cycle, "flip", (tile.index, part, bit)))
                 if self.diag & DIAG_ARM:
                     diag_used = True

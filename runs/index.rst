@@ -515,6 +515,24 @@ table.
      - 0 router violations
      - clean, LVS clean
      - 76.4%
+   * - bench-3
+     - both
+     - RTL bench, 12 runs, with ``clip_flag``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12 of 12 runs pass at each level
+   * - clip-fault-1 to clip-fault-3
+     - ``nce_top``
+     - RTL bench on planted comparator faults
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``clip_flag`` fails on each
 
 Records
 -------
@@ -528,3 +546,4 @@ Records
 - ``part_eco.rst``: part-signoff-4, part-eco-1 and part-signoff-5, the corner scaling of the extraction and the ECO stage
 - ``top_route.rst``: top-cts-1, top-cts-2 and top-route-1 to top-route-5, the top's tree, the global route of the routing stage and the detailed route
 - ``top_closure.rst``: part-signoff-6 and the top from top-grt-9 to top-signoff-3, the corridors through bank A, the tree's branch points, the TopMetal1 pitch, the ECO and the top's first full sign-off
+- ``clip_flag.rst``: bench-3 and clip-fault-1 to clip-fault-3, the clip-flag flip and its case

@@ -1,4 +1,5 @@
 import numpy as np
+import pytest
 
 import gen_cases as cases
 import nce_model as nce
@@ -123,3 +124,20 @@ def test_saturation_bit_rises_after_the_commit_of_a_clipped_tile():
     assert case.sim.core_cycle == commit + 1 and engine.status & nce.SAT
     case.wait_job()
     case.check_outputs(recovered, cases.OUTPUT_BASE, cases.quant(1, 17, 0))
+
+
+@pytest.mark.parametrize("mode, bit, mismatches, saturated", [
+    (cases.RED, nce.DIAG_CLIP_BIT, 1, False),
+    (cases.PERF, nce.DIAG_CLIP_BIT, 0, True),
+    (cases.RED, nce.DIAG_CLIP_BIT + 1, 0, False),
+    (cases.PERF, nce.DIAG_CLIP_BIT + 1, 0, False),
+])
+def test_clip_flag_flip(mode, bit, mismatches, saturated):
+    case, layer = small_job(mode, diag=nce.DIAG_ARM | 2 << 8 | bit)
+    engine = case.sim.engine
+    assert engine.mismatch_count == mismatches
+    if mismatches:
+        assert first(case, "mismatch") == first(case, "last_issue") + nce.MISMATCH_BEAT0
+    assert bool(engine.status & nce.SAT) == saturated
+    assert not engine.diag & nce.DIAG_ARM
+    case.check_outputs(layer, cases.OUTPUT_BASE, cases.quant(3, 11, 0))

@@ -80,7 +80,6 @@ a failing test.
   figures is incremental (runs/top_closure.rst).
 - At a release only the main bench counts for mutants, and it alone catches
   22 of 30 at the top, so the release's mutant check would fail.
-- The comparator's comparison of the clip flags is not exercised by any run.
 
 ## Using it
 
