@@ -515,6 +515,15 @@ table.
      - 0 router violations
      - clean, LVS clean
      - 76.4%
+   * - mutants-4
+     - ``nce_top``
+     - mutants at 4c6b5c5
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 27 of 30, 17 of 20 (main bench alone 22 of 30, 16 of 20)
    * - bench-3
      - both
      - RTL bench, 12 runs, with ``clip_flag``
@@ -533,6 +542,15 @@ table.
      - 
      - 
      - ``clip_flag`` fails on each
+   * - mutants-5
+     - ``nce_top``
+     - mutants with ``clip_flag``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 27 of 30, 17 of 20 (main bench alone 22 of 30, 16 of 20)
 
 Records
 -------
@@ -540,7 +558,7 @@ Records
 - ``part_place.rst``: part-place-1 and part-place-2, the outline and the tie cells
 - ``part_grt.rst``: part-grt-1 and part-grt-2, rows beside the macros and the repair margin
 - ``bench_integration.rst``: bench-1 and bench-2, the first runs of the bench on the RTL
-- ``mutants.rst``: mutants-1 and mutants-2
+- ``mutants.rst``: mutants-1 to mutants-5, and the survivors of the main bench alone
 - ``top_place.rst``: top-place-1 to top-place-7 and top-grt-1 to top-grt-7, the channels, bank A and the L1 band
 - ``part_signoff.rst``: part-signoff-1 to part-signoff-3, the SRAM clock pins, the wire scaling and SIGNOFF PASS
 - ``part_eco.rst``: part-signoff-4, part-eco-1 and part-signoff-5, the corner scaling of the extraction and the ECO stage

@@ -71,3 +71,107 @@ it:
 
 Only the main bench counts at a release, and it alone catches 22 of 30, so
 the mutant check will fail a release run.
+
+Fourth and fifth runs: the main bench alone
+-------------------------------------------
+
+At a release only the design's own bench counts for mutants, and the second
+bench does not. mutants-4 is ``signoff run signoff/nce_top.toml --only
+bench,mutants`` at commit 4c6b5c5 (``DIAG.BIT`` 96 in the comparator), and
+mutants-5 is the same with the case ``clip_flag`` added to the run list. The
+draw did not move between them. The lines of mutants-5:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 431 s
+            note: all: 73.3% by the design's own bench alone, which is what binds at a release
+            note: control: 80.0% by the design's own bench alone, which is what binds at a release
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - All modules, both benches
+     - All modules, main bench
+     - Control, both benches
+     - Control, main bench
+   * - mutants-4
+     - 27 of 30
+     - 22 of 30
+     - 17 of 20
+     - 16 of 20
+   * - mutants-5
+     - 27 of 30
+     - 22 of 30
+     - 17 of 20
+     - 16 of 20
+
+The bars are 26 of 30 and 14 of 20, so the main bench alone misses the first by
+four. We read each mutant that the main bench lets through. Eight sit in one
+copy of the address generator or stream controller, or on a voter pin that
+such a copy drives. The voters mask them at every port by design, and their
+proofs of no effect did not finish. They stay listed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Place and change
+     - Second bench (mutants-5)
+   * - 3
+     - ``rtl/nce_voter.sv:23``, ``u_agu2.issue`` stuck at 0 at pin A1 of
+       ``u_issue_voter.g_bit[27].u_select``
+     - caught, copy 0 held at 0
+   * - 6
+     - ``rtl/nce_stream.sv:299``, ``u_stream2.current[124]`` stuck at 0 in
+       ``weights_last``
+     - caught, copy 0 held at 0
+   * - 15
+     - ``rtl/nce_agu.sv:96``, ``u_agu0.last_tile`` stuck at 1
+     - caught, copy 1 held at 0
+   * - 26
+     - ``rtl/nce_stream.sv:277``, ``u_stream0.granted`` inverted
+     - caught, copy 2 held at 1
+   * - 28
+     - ``rtl/nce_voter.sv:23``, ``u_stream0.state_o[178]`` stuck at 1 at pin
+       A0 of ``u_stream_voter2.g_bit[178].u_select``
+     - caught, copy 0 held at 0
+   * - 93 (control)
+     - ``rtl/nce_stream.sv:275``, ``u_stream0.ue_i`` stuck at 0 in
+       ``stop_now``
+     - caught, copy 2 held at 1
+   * - 99 (control)
+     - ``rtl/nce_stream.sv:273``, ``u_stream0.stop_now`` stuck at 1
+     - survived: needs a double-bit error first read in the cycle of a
+       replay-limit stop
+   * - 101 (control)
+     - ``rtl/nce_agu.sv:226``, ``u_agu1.state_o`` without reset
+     - survived: the copy takes the voted state through its feedback voter
+       during reset
+
+The other four change no port under any input that the specification allows,
+so no directed test of the main bench can catch them:
+
+- 8, ``rtl/nce_wbuf.sv:83``: the request of partition 2's upper 512x64 stuck
+  at 1, and 10, ``rtl/nce_sram_1024x16.sv:16``: the request of partition 3's
+  1024x16 stuck at 1. Each only adds reads in cycles in which the macro would
+  be idle. A capture register loads only in the cycle after a read of its own
+  macro, whose data the extra read does not change, and a weight load never
+  meets an issue.
+- 17, ``rtl/nce_clock_gate.sv:9``: the test enable of the shadow clock gate of
+  partition 2's weight row 3 stuck at 1. The shadow register then loads in
+  every cycle, but the copy into the active register always comes exactly one
+  cycle after row 3's own write, since both follow the same issue token, so
+  the copied word is unchanged.
+- 107, ``rtl/nce_l1_if.sv:273``: the response-valid register stuck at 1. The
+  response is used only with the read tag, which is set two cycles after a
+  granted read, and the L1 must answer every granted read in the next cycle,
+  so the register is 1 whenever the tag is. Only an L1 that breaks its
+  protocol shows the difference, and the specification gives no outcome for
+  that.
+
+The new case ``clip_flag`` catches none of the survivors, since none of them
+is on the clip flags. The release's mutant check therefore still fails on the
+draw over all modules (22 of 30 against 26), and no test of the main bench
+can close it while the voters mask one copy's faults and the proofs of no
+effect do not finish. Coverage was not rerun.
