@@ -80,8 +80,20 @@ when they changed the specification.
        edge. The core reset is asserted as well as released synchronously
        (R13), so they clear one edge after the controller state, and a request
        presented before that edge completes normally.
-     - ``core_reset``: ``rst_ni`` at several points within a cycle during a
-       write burst; ``core_reset_window``.
+     - ``core_reset`` and ``core_reset_window``: ``rst_ni`` falling at five
+       and at six points of a cycle that presents a write, the second in a
+       burst of writes, in the zero-delay RTL bench. They show the order at the ports: the requests of edges k+1 and k+2
+       complete, ``l1_req_o`` is low from edge k+3, and every accepted write
+       is a result word. They were shown to fail on a zero-delay stand-in
+       fault only, and they do not show that the L1 output registers meet
+       setup and hold when the reset lands near an edge, since the simulation
+       has no such window. That is the setup and hold of the paths from the
+       core reset synchronizer to the L1 output registers' inputs, in
+       sign-off's mode ``func`` and in ``make flat-timing``. Run
+       top-reset-sta-1 gives +3.41 ns setup and +0.69 ns hold there. The
+       paths through the controller's asynchronous clears, which neither
+       check counts, hold by +1.33 ns. Their setup miss at edge k+3 (-4.88
+       ns, slow) is masked by the synchronous clear in that netlist only.
    * - R8
      - high
      - Full scan stitches the reset synchronizers into the chains, and the first
