@@ -1,7 +1,7 @@
 Bench: the clip-flag flip
 =========================
 
-Runs bench-3 and clip-fault-1 to clip-fault-3.
+Runs bench-3, bench-4 and clip-fault-1 to clip-fault-3.
 
 The comparator compares the partners' clip flags together with their data, and
 a committed tile's clip status sets ``STATUS.SAT``. Partners that agree on
@@ -100,5 +100,8 @@ Under clip-fault-1 the design sees no mismatch and presents tile 0's first
 result word in a cycle in which the model, replaying, presents no request. Under clip-fault-3 ``SAT`` is wrong in
 both directions (0x142 against 0x102 and back).
 
-Not run: gate-level simulation and coverage with the new case. The mutant runs
+bench-4 repeated ``--only lock,design,bench,coverage`` at both levels on the
+finished commits. Both passed, with 100% of lines and 99.65% of branches at the
+top (99.3% of branches by the main bench alone) and 100% of both in the
+partition. Not run: gate-level simulation with the new case. The mutant runs
 that include it are in the mutants record.

@@ -551,6 +551,15 @@ table.
      - 
      - 
      - 27 of 30, 17 of 20 (main bench alone 22 of 30, 16 of 20)
+   * - bench-4
+     - both
+     - RTL bench and coverage, 12 runs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12 of 12 runs pass at each level; top 100% lines, 99.65% branches
    * - top-reset-sta-1
      - ``nce_top``
      - timing of the core reset into the L1 output registers, final netlists of top-signoff-3
@@ -573,5 +582,5 @@ Records
 - ``part_eco.rst``: part-signoff-4, part-eco-1 and part-signoff-5, the corner scaling of the extraction and the ECO stage
 - ``top_route.rst``: top-cts-1, top-cts-2 and top-route-1 to top-route-5, the top's tree, the global route of the routing stage and the detailed route
 - ``top_closure.rst``: part-signoff-6 and the top from top-grt-9 to top-signoff-3, the corridors through bank A, the tree's branch points, the TopMetal1 pitch, the ECO and the top's first full sign-off
-- ``clip_flag.rst``: bench-3 and clip-fault-1 to clip-fault-3, the clip-flag flip and its case
+- ``clip_flag.rst``: bench-3, bench-4 and clip-fault-1 to clip-fault-3, the clip-flag flip and its case
 - ``core_reset_timing.rst``: top-reset-sta-1, the core reset's paths into the L1 output registers

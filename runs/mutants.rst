@@ -174,4 +174,4 @@ The new case ``clip_flag`` catches none of the survivors, since none of them
 is on the clip flags. The release's mutant check therefore still fails on the
 draw over all modules (22 of 30 against 26), and no test of the main bench
 can close it while the voters mask one copy's faults and the proofs of no
-effect do not finish. Coverage was not rerun.
+effect do not finish.
