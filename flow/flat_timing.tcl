@@ -71,14 +71,17 @@ if {$level eq "nce_top"} {
 
 # PARASITICS
 # Each partition copy takes the partition's own SPEF under its instance.
+# The top's SPEF must be read first. Read after the partitions' SPEFs, it
+# leaves every net that crosses a partition's edge with only one side's
+# wire, and the clock nets into the partitions then lost about 110 fF each.
 if {$parasitics} {
-  foreach partition $partitions {
-    read_spef -path $partition $::env(FLAT_PART_SPEF)
-  }
   if {$level eq "nce_top"} {
     read_spef $::env(FLAT_TOP_SPEF)
   } else {
     read_spef $::env(FLAT_PART_SPEF)
+  }
+  foreach partition $partitions {
+    read_spef -path $partition $::env(FLAT_PART_SPEF)
   }
 } else {
   puts "note: no parasitics, so every figure is an estimate from wire-free delays"
@@ -89,7 +92,29 @@ if {$parasitics} {
 # and every clock is propagated.
 set ::clock_tree_built [expr {[info exists ::env(FLAT_CLOCK_TREE)] ? $::env(FLAT_CLOCK_TREE) : 1}]
 set sta_recovery_removal_checks_enabled 1
+
+# The level's sign-off takes that mean over its own registers alone, with
+# the partitions and SRAMs as macros. Their clock pins are held constant
+# while the SDC is read, so that the port budgets count from the same
+# registers here. With them, the top's mean came 0.32 ns early at the slow
+# corner. A disabled pin would still be counted, since the clock reaches it.
+set macro_clocks {}
+if {$::clock_tree_built} {
+  foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {$cell in $::env(MACROS) || [lsearch -exact $partitions [lindex [split $name /] 0]] >= 0} {
+      lappend macro_clocks $pin
+    }
+  }
+}
+if {[llength $macro_clocks]} {
+  set_case_analysis 0 $macro_clocks
+}
 read_sdc $::env(FLAT_SDC)
+if {[llength $macro_clocks]} {
+  unset_case_analysis $macro_clocks
+}
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
