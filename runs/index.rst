@@ -515,6 +515,15 @@ table.
      - 0 router violations
      - clean, LVS clean
      - 76.4%
+   * - timing-compare-1
+     - ``nce_top``
+     - top-final-1's database timed as the flow, the sign-off and flat timing time it
+     - +0.024
+     - 0
+     - -0.017 (func, fast)
+     - 
+     - not run
+     - 
 
 Records
 -------
@@ -528,3 +537,4 @@ Records
 - ``part_eco.rst``: part-signoff-4, part-eco-1 and part-signoff-5, the corner scaling of the extraction and the ECO stage
 - ``top_route.rst``: top-cts-1, top-cts-2 and top-route-1 to top-route-5, the top's tree, the global route of the routing stage and the detailed route
 - ``top_closure.rst``: part-signoff-6 and the top from top-grt-9 to top-signoff-3, the corridors through bank A, the tree's branch points, the TopMetal1 pitch, the ECO and the top's first full sign-off
+- ``top_timing_compare.rst``: timing-compare-1, why the flow, the sign-off and flat timing disagree on the top's hold, the flat script's fix and the ECO's hold margin
