@@ -569,6 +569,15 @@ table.
      - 
      - 
      - 
+   * - timing-compare-1
+     - ``nce_top``
+     - top-final-1's database timed as the flow, the sign-off and flat timing time it
+     - +0.024
+     - 0
+     - -0.017 (func, fast)
+     - 
+     - not run
+     - 
 
 Records
 -------
@@ -584,3 +593,4 @@ Records
 - ``top_closure.rst``: part-signoff-6 and the top from top-grt-9 to top-signoff-3, the corridors through bank A, the tree's branch points, the TopMetal1 pitch, the ECO and the top's first full sign-off
 - ``clip_flag.rst``: bench-3, bench-4 and clip-fault-1 to clip-fault-3, the clip-flag flip and its case
 - ``core_reset_timing.rst``: top-reset-sta-1, the core reset's paths into the L1 output registers
+- ``top_timing_compare.rst``: timing-compare-1, why the flow, the sign-off and flat timing disagree on the top's hold, the flat script's fix and the ECO's hold margin
