@@ -1,103 +1,201 @@
 Integration notes
 =================
 
-These notes are for the team that places Shaddock-NCE in the payload
-processor. The engine is one hard block, ``nce_top``, with four copies of the
-hardened partition ``nce_part`` inside it. Its ports, registers and their
-behaviour are in the interface and the specification.
+The chip places Shaddock-NCE as one hard block, ``nce_top``, which holds
+four copies of the hardened partition ``nce_part``. Its ports, registers and
+behaviour are given in the interface and the specification. These notes
+give what the chip needs besides: how to clock, reset and feed the block,
+what it leaves free above it, and which files it comes with.
 
-Clocks and resets
------------------
+The partition is signed off, the top is not yet (the README lists what is
+open), and the figures below name the run that gave them.
 
-- ``clk_i`` runs at 103 MHz (9.71 ns) and ``pclk_i`` at 40 MHz (25 ns). They
-  are asynchronous to each other, and every crossing inside the engine is
-  synchronized. Both clocks also carry the 25 MHz scan shift clock in test.
-- ``rst_ni`` is sampled by a two-stage synchronizer on ``clk_i`` for its
-  assertion as well as its release, so ``clk_i`` must run while it is applied,
-  and it takes effect at the second rising edge after it falls. ``presetn_i``
-  may be asserted at any time, asynchronously, and is released through a
-  two-stage synchronizer on ``pclk_i``. Either reset may be applied alone: a
-  core reset aborts a job and refuses APB transfers until it ends, and an APB
-  reset leaves a job running.
-- Keep ``test_mode_i`` and ``scan_en_i`` at 0 in mission mode. Under
-  ``test_mode_i`` the reset synchronizers pass the resets straight through, so
-  the tester must hold both resets inactive during shift.
+Clocks
+------
 
-L1 port
--------
+``clk_i`` and ``pclk_i`` are asynchronous in mission mode. Every crossing
+between them is synchronized inside the block, and the chip needs no phase
+relation and no common source for them.
 
-The port is a same-cycle request/grant interface. The L1 must answer every
-granted read with ``l1_rvalid_i`` exactly one cycle after the grant, and never
-otherwise; the engine has no read tag. Write requests get no response. A
-request stays unchanged until it is granted. The budget is 6.3 ns outside the
-engine on each side, so the grant must arrive 6.3 ns after the clock edge at the
-latest, and the request outputs are valid 6.3 ns before the next edge. All
-addresses are 64-bit word addresses (byte address bits 31:3).
+One ratio is binding. After ``presetn_i`` rises, ``clk_i`` must run at more
+than three quarters of the ``pclk_i`` frequency, because the closing of a
+transfer cut by the APB reset relies on four ``pclk_i`` periods outlasting
+three ``clk_i`` periods (the specification, section Clocks and resets, APB
+reset alone). With ``pclk_i`` at 40 MHz that means ``clk_i`` above 30 MHz.
+The chip must not stop or slow ``clk_i`` while an APB reset ends.
 
-The engine keeps issuing ordinary requests for two edges after ``rst_ni``
-falls, and ``l1_req_o`` falls at the third. The L1 should complete every
-granted request normally; a read response that arrives after the core reset
-has taken effect is ignored.
+Resets
+------
 
-Safety outputs
---------------
+- ``rst_ni`` is taken by a synchronizer on ``clk_i`` for its assertion as
+  well as its release, so the core reset acts only while ``clk_i`` runs. The
+  chip's reset controller must keep ``clk_i`` running while ``rst_ni`` is
+  low, up to the third rising edge at least, after which the L1 outputs are
+  cleared. A reset applied while ``clk_i`` is stopped has no effect until
+  ``clk_i`` runs, and none at all if ``rst_ni`` rises first.
+- ``presetn_i`` may be asserted at any time and is released through a
+  synchronizer on ``pclk_i``.
+- Both may be driven from outside the block's clock domains. Their setup arcs
+  in the timing views (up to 5.6 ns for ``rst_ni`` at the slow corner,
+  views-2)
+  come from the reset bypass of test mode, which drives every register's
+  clear directly. A chip that times the block only in mission mode can treat
+  both as asynchronous inputs.
 
-``fault_ce_o``, ``fault_ue_o`` and ``fault_mismatch_o`` are one-cycle pulses
-and ``irq_o`` a level, all straight from registers at the north edge, with
-4.9 ns of budget outside. A pulse may come in consecutive cycles, so the safety
-controller must sample every ``clk_i`` cycle or count pulses.
+Port timing reference
+---------------------
 
-Physical
---------
+The SDCs count the L1 and fault budgets (6.3 and 4.9 ns outside) from the
+mean clock arrival at the block's registers, not from the ``clk_i`` pin. At
+the chip, the L1 and the safety controller therefore see their windows
+shifted by the block's insertion delay:
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Partition ``nce_part``
-     - Top ``nce_top``
-   * - Outline
-     - 1150.08 x 1171.80 um
-     - 3624.48 x 2555.28 um
-   * - Signal layers
-     - Metal1 to Metal5
-     - Metal1 to TopMetal1
-   * - Supply pins
-     - TopMetal1 straps
-     - TopMetal2 straps
-   * - Pins
-     - east edge, near the south-east corner
-     - L1, faults, ``irq_o``, ``clk_i``, ``rst_ni`` north; APB west; scan and
-       test south
-   * - Static IR drop
-     - 0.08% with the top's straps as sources (limit 1.5%)
-     - 0.21% with each TopMetal2 strap fed at both ends (limit 1.5%)
+   * - Figure, slow corner
+     - Value
+     - Run
+   * - Clock insertion at the top's registers
+     - 3.08 ns, 0.71 ns of skew
+     - top-signoff-1
+   * - Arrival at the top's registers
+     - 2.92 to 3.66 ns
+     - top-final-1, targets report
+   * - Arrival at the partitions' registers through the top
+     - 2.94 to 3.24 ns
+     - top-final-1, targets report
 
-The top's TopMetal2 straps are 10 um wide at a 50.40 um pitch, with a VSS strap
-centred on each channel between the partitions, and they run across the whole
-die. The top's IR drop was measured with each strap fed at both ends, where a
-supply ring around the engine would meet it. The partition's IR drop was
-measured with its supply fed where those straps cross its TopMetal1 pins, so
-a change of the top's strap pitch or offset needs a new partition run.
+Sign-off's clocks check, which holds the registers on port paths near that
+mean, passed in top-signoff-1. The chip's L1 clock must be balanced to the
+insertion, or the difference taken from its 6.3 ns. A chip that times the block by its Liberty view needs
+no separate figure: the arcs count from the ``clk_i`` pin and contain the
+insertion delay, and ``min_clock_tree_path`` and ``max_clock_tree_path``
+give the earliest and latest arrival of each clock.
 
 Scan
 ----
 
-``scan_in_i`` and ``scan_out_o`` carry 40 chains: bits 7:0 are the top's own
-chains and bits 8p+15 to 8p+8 those of partition p. The partition chains hold
-298 to 302 flops and the top chains 636 to 641. A lockup latch separates the
-APB and core domains in the top's chain 0.
+In shift mode one scan clock drives both ``clk_i`` and ``pclk_i``, in phase,
+at 25 MHz, with ``test_mode_i`` and ``scan_en_i`` at 1 and both resets held
+high. Mode shift times every path between the two domains as synchronous,
+the crossing of the top's chain 0 behind its lockup latch among them, so
+the two trees must reach their registers at the same time, and the chip
+must deliver the scan clock to both pins without skew.
+In the final run they do not: ``pclk_i``'s tree reaches its registers at
+1.22 ns and ``clk_i``'s at 3.08 ns (slow), and 194 to 258 endpoints of mode
+shift miss hold by up to 1.407 ns (top-signoff-1). The tree of ``pclk_i`` is
+being rebuilt to the insertion delay of ``clk_i``.
 
-Views and the kit script
-------------------------
+.. list-table::
+   :header-rows: 1
 
-``make handoff`` collects the partition's GDS, LEF, Liberty for the slow,
-typical and fast corners, netlist, SPEF and constraints in
-build/handoff/nce_part, and the top's GDS (the partitions' and SRAMs' layouts
-merged), netlist, SPEF and constraints in build/handoff/nce_top. Each level's
-SPEF comes nominal and scaled as the sign-off extracts the slow (1.12 times
-the capacitance) and fast (0.88 times) corners. The Liberty views were each written in a session with
-only that corner loaded, from constraints without a driving cell. The kit
-script ``flow/kit/build_platform.py`` builds the platform copy without the
-withdrawn RM_IHPSG13_1P_1024x64_c2_bm_bist; every build runs it first, and
-integration should run it too, so that nothing can instantiate that macro.
+   * - Chains
+     - ``scan_in_i``, ``scan_out_o`` bits
+     - Flops per chain
+   * - the top's 8
+     - 7 to 0
+     - 635 to 642, and one lockup latch in chain 0
+   * - 8 of partition p
+     - 8p+15 to 8p+8
+     - 303 to 306
+
+The lengths are those of the scan shift simulation on the final databases
+of part-signoff-6 and top-final-1. A pattern takes as many shift cycles as
+the longest chain has flops.
+
+Power
+-----
+
+The top's supply pins are its horizontal TopMetal2 straps: 50 VDD and 51 VSS
+straps, 10 um wide, alternating, with the straps of each net at a 50.40 um
+pitch and each running across the whole die (views-2). The chip's supply ring must meet every strap at both of its ends,
+on the west and east edges. The top's IR drop was measured with each strap
+held at the supply 5 um inside the die at both ends, and the partition's
+with its TopMetal1 straps fed where the top's TopMetal2 straps cross them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Fed at
+     - Static IR drop
+     - Share of the 3%
+     - Run
+   * - ``nce_part``
+     - the crossings with the top's TopMetal2 straps
+     - 0.08% (0.96 mV)
+     - 1.5%
+     - part-signoff-5
+   * - ``nce_top``
+     - both ends of every TopMetal2 strap
+     - 0.21% (2.57 mV)
+     - 1.5%
+     - top-signoff-1
+
+The drops add up to 0.29%. The chip's own drop up to the ends of the straps
+comes on top of that and is not part of either figure. A strap fed at one
+end only was not measured.
+
+Layers above the block
+----------------------
+
+The top routes signals up to TopMetal1, and its abstract blocks Metal1 to
+TopMetal1 over the whole die. TopMetal2 carries only the supply straps, so
+the chip may route on TopMetal2 in the 15.2 um between adjacent straps,
+parallel to them. The abstract check found nothing else drawn on TopMetal2 in the
+top's GDS (views-2). The kit has no layer above TopMetal2.
+
+The signal pins stand on the die's edges: the north edge (L1, faults,
+``irq_o``, ``clk_i`` and ``rst_ni``) and the south edge (scan and test) on
+Metal2, and the west edge (APB) on Metal3 and Metal5.
+
+Hand-off files
+--------------
+
+``make handoff`` writes build/handoff, with a MANIFEST that gives for each
+file the make target or committed file that it comes from, the commit, its
+size and its SHA-256.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - layout; the top's holds the partitions' and SRAMs' layouts
+   * - ``LEVEL.v``
+     - final netlist
+   * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - parasitics of each corner
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - constraints of each mode
+   * - ``LEVEL.lef``
+     - abstract
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - timing view of each corner
+   * - ``build_platform.py``
+     - the kit script
+
+LEVEL is ``nce_part`` in build/handoff/nce_part and ``nce_top`` in
+build/handoff/nce_top. The corners are slow (1.08 V, 125 C), typical
+(1.2 V, 25 C) and fast (1.32 V, -40 C, the SRAMs at -55 C).
+
+- Each SPEF is the level's nominal extraction with its capacitance unit set
+  as the sign-off sets it: 1.12 slow, 1.0 typical, 0.88 fast.
+- Each timing view was written in a session with only its corner loaded,
+  from the level's SDC without its driving cells, with ``scan_en_i`` and
+  ``test_mode_i`` left free, so every arc is the worse of mission and test
+  mode. They carry no derate. The top's views come from both levels'
+  netlists and SPEFs timed flat, not from the partitions' views, whose scan
+  ports were up to 0.88 ns away from flat timing (views-1).
+- For placement and timing by views the chip needs only the top's LEF and
+  Liberty. The top's netlist instantiates ``nce_part``, so a chip netlist
+  needs the partition's netlist too, and the partition's SPEF is annotated
+  on each copy (``u_part0`` to ``u_part3``).
+- ``make handoff`` checks every LEF against its GDS and every timing view
+  against its netlist's timing at its corner, within 5 ps, and writes no
+  MANIFEST when a check fails. In views-2 every view agreed within 0.1 ps.
+- The kit script builds the platform copy without the withdrawn
+  RM_IHPSG13_1P_1024x64_c2_bm_bist. Every build runs it first, and the chip's
+  flow should run it too, so that nothing can instantiate that macro.

@@ -515,6 +515,24 @@ table.
      - 0 router violations
      - clean, LVS clean
      - 76.4%
+   * - views-1
+     - both
+     - hand-off views, the top's through the partitions' views
+     - 
+     - 
+     - 
+     - 
+     - 
+     - abstracts pass; the top's views miss flat timing by up to 0.877 ns at the scan ports
+   * - views-2
+     - both
+     - ``make handoff``, the top's views from flat timing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2 abstracts and 6 timing views pass, within 0.1 ps
 
 Records
 -------
@@ -528,3 +546,4 @@ Records
 - ``part_eco.rst``: part-signoff-4, part-eco-1 and part-signoff-5, the corner scaling of the extraction and the ECO stage
 - ``top_route.rst``: top-cts-1, top-cts-2 and top-route-1 to top-route-5, the top's tree, the global route of the routing stage and the detailed route
 - ``top_closure.rst``: part-signoff-6 and the top from top-grt-9 to top-signoff-3, the corridors through bank A, the tree's branch points, the TopMetal1 pitch, the ECO and the top's first full sign-off
+- ``handoff_views.rst``: views-1 and views-2, the top's abstract and timing views, the SPEF of each corner, the view checks and their bad inputs

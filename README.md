@@ -75,6 +75,11 @@ a failing test.
   region that held them there made global placement diverge.
 - Flat timing finds hold misses at the L1 inputs (-0.068 ns fast) that the
   sign-off does not; the difference has not been examined.
+- The flow's final_fast.spef carries 0.786 of the nominal capacitance, not
+  the sign-off's 0.88, because the flow's corner scaling divides by the
+  factor applied before. The routing, ECO and final stages have repaired the
+  fast corner on it, and `make flat-timing` reads it; the hand-off takes its
+  SPEFs from the nominal extraction instead (runs/handoff_views.rst).
 - `make signoff` from a clean checkout has not finished: it was started
   once and stopped when the top's flow changed, so the build behind these
   figures is incremental (runs/top_closure.rst).
@@ -97,7 +102,7 @@ SG13G2 kit with the OpenROAD-flow-scripts platform files (`$PDK_ROOT`,
 | `make model` | the Murphi protocol models (outside CI) |
 | `make checks` | four-state simulation, scan shift simulation, flat timing, the targets report and the withdrawn-macro check of every final netlist, DEF and GDS |
 | `make signoff` | every level from the kit script to GDS, the sign-off of each level and the checks (hours, outside CI) |
-| `make handoff` | GDS, netlist, SPEF and constraints of both levels, with the partition's LEF and Liberty, in build/handoff |
+| `make handoff` | GDS, netlist, SPEF of each corner, constraints, LEF and Liberty of each corner of both levels and the kit script in build/handoff, each view checked against its GDS or netlist, with a MANIFEST (`make views-bad-inputs` runs the checks on their bad inputs) |
 | `signoff run signoff/nce_top.toml` | the sign-off of a level, after its flow has run |
 
 The kit script (`flow/kit/build_platform.py`) builds the flow's run-time
