@@ -22,7 +22,8 @@ than three quarters of the ``pclk_i`` frequency, because the closing of a
 transfer cut by the APB reset relies on four ``pclk_i`` periods outlasting
 three ``clk_i`` periods (the specification, section Clocks and resets, APB
 reset alone). With ``pclk_i`` at 40 MHz that means ``clk_i`` above 30 MHz.
-The chip must not stop or slow ``clk_i`` while an APB reset ends.
+The chip must not stop ``clk_i``, or slow it below that, while an APB reset
+ends.
 
 Resets
 ------
@@ -35,12 +36,11 @@ Resets
   ``clk_i`` runs, and none at all if ``rst_ni`` rises first.
 - ``presetn_i`` may be asserted at any time and is released through a
   synchronizer on ``pclk_i``.
-- Both may be driven from outside the block's clock domains. Their setup arcs
-  in the timing views (up to 5.6 ns for ``rst_ni`` at the slow corner,
-  views-2)
-  come from the reset bypass of test mode, which drives every register's
-  clear directly. A chip that times the block only in mission mode can treat
-  both as asynchronous inputs.
+- Both may be driven from outside the block's clock domains. Their setup
+  arcs in the timing views (up to 5.6 ns for ``rst_ni`` at the slow corner,
+  views-2) come from the reset bypass of test mode, which drives every
+  register's clear directly. A chip that times the block only in mission
+  mode can treat both as asynchronous inputs.
 
 Port timing reference
 ---------------------
@@ -68,10 +68,11 @@ shifted by the block's insertion delay:
 
 Sign-off's clocks check, which holds the registers on port paths near that
 mean, passed in top-signoff-1. The chip's L1 clock must be balanced to the
-insertion, or the difference taken from its 6.3 ns. A chip that times the block by its Liberty view needs
-no separate figure: the arcs count from the ``clk_i`` pin and contain the
-insertion delay, and ``min_clock_tree_path`` and ``max_clock_tree_path``
-give the earliest and latest arrival of each clock.
+insertion, or the difference taken from its 6.3 ns. A chip that times the
+block by its Liberty view needs no separate figure: the arcs count from the
+``clk_i`` pin and contain the insertion delay, and ``min_clock_tree_path``
+and ``max_clock_tree_path`` give the earliest and latest arrival of each
+clock.
 
 Scan
 ----
@@ -81,11 +82,11 @@ at 25 MHz, with ``test_mode_i`` and ``scan_en_i`` at 1 and both resets held
 high. Mode shift times every path between the two domains as synchronous,
 the crossing of the top's chain 0 behind its lockup latch among them, so
 the two trees must reach their registers at the same time, and the chip
-must deliver the scan clock to both pins without skew.
-In the final run they do not: ``pclk_i``'s tree reaches its registers at
-1.22 ns and ``clk_i``'s at 3.08 ns (slow), and 194 to 258 endpoints of mode
-shift miss hold by up to 1.407 ns (top-signoff-1). The tree of ``pclk_i`` is
-being rebuilt to the insertion delay of ``clk_i``.
+must deliver the scan clock to both pins without skew. In the final run
+they do not: ``pclk_i``'s tree reaches its registers at 1.22 ns and
+``clk_i``'s at 3.08 ns (slow), and 194 to 258 endpoints of mode shift miss
+hold by up to 1.407 ns (top-signoff-1). The tree of ``pclk_i`` is being
+rebuilt to the insertion delay of ``clk_i``.
 
 .. list-table::
    :header-rows: 1
@@ -109,10 +110,11 @@ Power
 
 The top's supply pins are its horizontal TopMetal2 straps: 50 VDD and 51 VSS
 straps, 10 um wide, alternating, with the straps of each net at a 50.40 um
-pitch and each running across the whole die (views-2). The chip's supply ring must meet every strap at both of its ends,
-on the west and east edges. The top's IR drop was measured with each strap
-held at the supply 5 um inside the die at both ends, and the partition's
-with its TopMetal1 straps fed where the top's TopMetal2 straps cross them.
+pitch and each running across the whole die (views-2). The chip's supply
+ring must meet every strap at both of its ends, on the west and east edges.
+The top's IR drop was measured with each strap held at the supply 5 um
+inside the die at both ends, and the partition's with its TopMetal1 straps
+fed where the top's TopMetal2 straps cross them.
 
 .. list-table::
    :header-rows: 1
@@ -143,8 +145,8 @@ Layers above the block
 The top routes signals up to TopMetal1, and its abstract blocks Metal1 to
 TopMetal1 over the whole die. TopMetal2 carries only the supply straps, so
 the chip may route on TopMetal2 in the 15.2 um between adjacent straps,
-parallel to them. The abstract check found nothing else drawn on TopMetal2 in the
-top's GDS (views-2). The kit has no layer above TopMetal2.
+parallel to them. The abstract check found nothing else drawn on TopMetal2
+in the top's GDS (views-2). The kit has no layer above TopMetal2.
 
 The signal pins stand on the die's edges: the north edge (L1, faults,
 ``irq_o``, ``clk_i`` and ``rst_ni``) and the south edge (scan and test) on

@@ -124,10 +124,10 @@ to 0.2 ns too small. The top's timing views are now written in sta from both
 levels' netlists and SPEFs, linked flat. OpenROAD's ``link_design -hier``
 was tried first and dropped: it left the top's nets into the partitions
 without their wires (0.030 pF read for 0.223 pF on ``wire8403``), and the
-arcs of the test controls moved by up to 0.32 ns. A second cause of difference was the
-order of reading: with the SPEF read before the SDC, every clock-to-output
-arc of the top kept the SDC's 10 fF load (+5.0 to +7.0 ps on the APB
-outputs at the fast corner), so the SPEF is read after it.
+arcs of the test controls moved by up to 0.32 ns. A second cause of
+difference was the order of reading: with the SPEF read before the SDC,
+every clock-to-output arc of the top kept the SDC's 10 fF load (+5.0 to +7.0
+ps on the APB outputs at the fast corner), so the SPEF is read after it.
 
 make handoff (views-2)
 ----------------------
