@@ -578,6 +578,24 @@ table.
      - 
      - not run
      - 
+   * - views-1
+     - both
+     - hand-off views, the top's through the partitions' views
+     - 
+     - 
+     - 
+     - 
+     - 
+     - abstracts pass; the top's views miss flat timing by up to 0.877 ns at the scan ports
+   * - views-2
+     - both
+     - ``make handoff``, the top's views from flat timing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2 abstracts and 6 timing views pass, within 0.1 ps
 
 Records
 -------
@@ -594,3 +612,4 @@ Records
 - ``clip_flag.rst``: bench-3, bench-4 and clip-fault-1 to clip-fault-3, the clip-flag flip and its case
 - ``core_reset_timing.rst``: top-reset-sta-1, the core reset's paths into the L1 output registers
 - ``top_timing_compare.rst``: timing-compare-1, why the flow, the sign-off and flat timing disagree on the top's hold, the flat script's fix and the ECO's hold margin
+- ``handoff_views.rst``: views-1 and views-2, the top's abstract and timing views, the SPEF of each corner, the view checks and their bad inputs
