@@ -374,6 +374,14 @@ domain leaves reset at the second rising edge of ``pclk_i`` after ``presetn_i``
 rises. Under ``test_mode_i`` the synchronizers pass both resets straight
 through, so that scan shift cannot clear the chains.
 
+In mode ``shift`` the tester drives ``clk_i`` and ``pclk_i`` from one scan
+clock, in phase, and the paths between the two domains are timed as
+synchronous. The core tree reaches its registers late, after the partitions'
+insertion delay, so the APB tree starts with a chain of buffers that brings
+its mean arrival at the slow corner to the core tree's. The functional
+crossings ignore clock latency, and the APB port budgets count from the APB
+tree's own mean arrival, so the chain changes neither.
+
 The core reset is asserted at a clock edge because the L1 output registers have
 no asynchronous reset, only a synchronous clear. Controller state cleared
 between edges would change their inputs inside the setup window, and
@@ -511,7 +519,10 @@ The partition outline is fixed by 52% placed utilization of its core:
 1150.08 x 1171.80 um, core 1129.92 x 1149.12 um. The weight buffer is a strip
 along the north edge. The two 512x64 (784.5 x 191.3 um) face each other across
 a 120 um channel that holds their capture registers (40 um halos and 40 um of
-rows), beside a 40 um routing corridor at the west edge. The 1024x16
+rows), beside a 40 um routing corridor at the west edge. Each capture
+register is placed and fixed before global placement in the first free rows
+beyond its SRAM's halo, under the output pin that it captures, at both
+levels. The 1024x16
 (236.8 x 336.5 um) stands in the north-east corner. No SRAM is rotated (R0 and
 MX only), because their Metal4 supply pins must cross the horizontal Metal5
 straps. Rows stop 4.8 um beside each macro and 40 um above and below, where the
@@ -532,7 +543,10 @@ each other across 120 um for their capture registers, with a corridor of two
 halos (80.6 um) on their west side and one of three halos (121.0 um) between
 them and the 1024x16. The corridors carry the wires between the L1 band and
 the centre band past bank A, because the SRAMs block Metal1 to Metal4, and
-give the channel between the 512x64 an exit at each end. The L1 port, the fault outputs,
+give the channel between the 512x64 an exit at each end. Metal1 to Metal4
+are obstructed over the top's SRAMs, except a 2 um strip at each pin edge, so
+the top's signals cross them on TopMetal1. The partition keeps the SRAMs'
+own obstructions, since it has no layer above Metal5 to cross them. The L1 port, the fault outputs,
 ``irq_o``, ``clk_i`` and ``rst_ni`` are on the north edge of the column, the
 APB port with ``pclk_i`` and ``presetn_i`` on the west edge, and the scan and
 test ports on the south edge.

@@ -3,11 +3,12 @@ source [file dirname [info script]]/report_corners.tcl
 
 set block [ord::get_db_block]
 set reports $::env(BUILD_DIR)/reports
-set spef_root $::env(BUILD_DIR)/[file rootname [file tail $::env(STAGE_OUT)]]
+set stage_name [file rootname [file tail $::env(STAGE_OUT)]]
+set spef_root $::env(BUILD_DIR)/$stage_name
 
 # TIMING ON THE ROUTED WIRES
 read_corner_parasitics [file rootname $::env(STAGE_IN)]
-report_corners eco_start
+report_corners ${stage_name}_start
 
 # NETS BEFORE THE ECO
 # Each signal net is known by its pins with their cells' masters and places.
@@ -31,18 +32,35 @@ set before [net_signatures $block]
 
 # REPAIR
 # Setup and hold are repaired on the extracted wires, with margins that
-# the rerouted nets take back.
+# the rerouted nets take back. A net that the slew or setup repair splits
+# keeps its old extracted wires for the rest of the session, and hold repair
+# misjudged it (in_groups[5]/SCD read +0.31 ns here and -0.017 ns at
+# sign-off, timing-compare-1). At the top a second pass of this stage
+# (ECO_PASS final), in a session of its own on this stage's extraction,
+# therefore repairs hold first and then slew, capacitance and fanout, so that
+# no repair comes after it but antenna diodes.
 global_route -start_incremental
-# At the top, setup repair crashed in its first pass (signal 11 in
-# repairSetup, top-eco-1), on a reset net of weak buffers with 1.6 ns
-# slews. There the slews are repaired first, and buffers are not removed.
-set setup_options {}
-if {$top_routing_layer eq "TopMetal1"} {
+set eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : "timing"}]
+if {$eco_pass eq "final"} {
+  repair_timing -hold -hold_margin 0.06 -max_buffer_percent 5
   repair_design -slew_margin 10 -cap_margin 10
-  set setup_options -skip_buffer_removal
+} else {
+  # At the top, setup repair crashed in its first pass (signal 11 in
+  # repairSetup, top-eco-1), on a reset net of weak buffers with 1.6 ns
+  # slews. There the slews are repaired first, and buffers are not removed.
+  # The top's hold margin covers the largest difference to the sign-off
+  # that timing-compare-1 measured at the fast corner (0.055 ns, at the APB
+  # ports).
+  set setup_options {}
+  set hold_margin 0.03
+  if {$top_routing_layer eq "TopMetal1"} {
+    repair_design -slew_margin 10 -cap_margin 10
+    set setup_options -skip_buffer_removal
+    set hold_margin 0.06
+  }
+  repair_timing -setup -setup_margin 0.15 -repair_tns 100 {*}$setup_options
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 }
-repair_timing -setup -setup_margin 0.15 -repair_tns 100 {*}$setup_options
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
 detailed_placement
 check_placement -verbose
 
@@ -62,27 +80,30 @@ puts "eco: $touched nets routed again"
 global_route -end_incremental {*}[expr {$top_routing_layer eq "TopMetal1" ? {-allow_congestion} : {}}]
 
 # DETAILED ROUTE
-# Antennas that the detailed wires break get diodes and a further routing
-# round, at most two. The top's route stage leaves its antennas to this
-# stage (235 nets in top-route-8).
-set route_args [list -output_drc $reports/eco_drc.rpt -verbose 1]
+# Antennas that the detailed wires break get diodes at their sinks and a
+# further routing round, until none is left. Two rounds left one net at
+# 544 against 200 (top-eco-2), so up to six are run. A net still left is
+# listed in the report, and sign-off's antenna check judges it.
+set route_args [list -output_drc $reports/${stage_name}_drc.rpt -verbose 1]
 if {$top_routing_layer eq "TopMetal1"} {
   lappend route_args -droute_end_iter 20
 }
 detailed_route {*}$route_args
-foreach round {1 2} {
-  set violations [check_antennas -report_file $reports/eco_antennas.rpt]
+set antenna_report $reports/${stage_name}_antennas.rpt
+for {set round 1} {$round <= 6} {incr round} {
+  set violations [check_antennas -report_file $antenna_report]
+  puts "eco: antenna round $round, $violations nets over the ratio"
   if {$violations == 0} break
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
   detailed_route {*}$route_args
 }
-check_antennas -report_file $reports/eco_antennas.rpt
+puts "eco: [check_antennas -report_file $antenna_report] antenna nets left"
 
 # The router's patches are lost once parasitics are extracted, so the
 # database is written first.
 write_db $::env(STAGE_OUT)
 
 read_extracted_parasitics $spef_root
-report_corners eco
+report_corners $stage_name
 report_design_area
 puts "instances: [llength [$block getInsts]]"

@@ -89,11 +89,12 @@ proc read_extracted_parasitics {spef_root} {
   }
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $spef_root.spef
-  set applied 1.0
+  # Each factor applies to the extracted values, not to those of the corner
+  # before: divided by the slow factor, the fast SPEF came out at 0.786
+  # (timing-compare-1).
   foreach name $::corners {
     set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $name]
-    adjust_rc -res_factor 1.0 -cc_factor [expr {$scale / $applied}] -gndc_factor [expr {$scale / $applied}]
-    set applied $scale
+    adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
     write_spef ${spef_root}_$name.spef
   }
   read_corner_parasitics $spef_root
@@ -101,9 +102,17 @@ proc read_extracted_parasitics {spef_root} {
 
 # Extraction rewrites the routed wires, so a stage that routes again reads
 # the SPEFs that the stage before it wrote.
+#
+# With a built tree the SDC is read again on the extracted wires, because it
+# picks the register nearest the mean clock arrival as it is read. Read on
+# the bare database, the mean came 0.82 ns early at the slow corner and the
+# port budgets counted from a register 0.08 ns before the real mean.
 proc read_corner_parasitics {spef_root} {
   foreach name $::corners {
     read_spef {*}[expr {[llength $::corners] > 1 ? [list -corner $name] : {}}] ${spef_root}_$name.spef
+  }
+  if {$::clock_tree_built} {
+    read_constraints
   }
 }
 

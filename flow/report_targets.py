@@ -18,6 +18,7 @@ IR_DROP_PCT = 3.0
 CHANNELS = (3, 5)
 NORTH_PINS = r"l1_\w+|fault_\w+|irq_o"
 WEST_PINS = r"apb_\w+|pclk_i|presetn_i"
+CAPTURE_REACH_UM = 100.0
 
 SRAM = re.compile(r"RM_IHPSG13_\w+")
 CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_\d+")
@@ -122,6 +123,40 @@ def scan_figures(block):
     return {"flops": len(flops), "plain_flops": len(plain), "plain_examples": plain[:3],
             "chains": own, "clock_gates": len(gates),
             "gated_pct": 100.0 * len(gated & flop_names) / max(len(flops), 1)}
+
+
+def capture_figures(block):
+    """Loads of every SRAM output: capture registers alone, each within reach of its pin."""
+    count = 0
+    farthest = 0.0
+    in_front = []
+    far = []
+    for inst in block.getInsts():
+        if not SRAM.fullmatch(inst.getMaster().getName()):
+            continue
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if not iterm.getMTerm().getName().startswith("A_DOUT") or net is None:
+                continue
+            pin = iterm.getBBox()
+            for load in net.getITerms():
+                if load.isOutputSignal() or load.getInst().getName() == inst.getName():
+                    continue
+                master = load.getInst().getMaster()
+                if PHYSICAL.fullmatch(master.getName()):
+                    continue
+                if not master.isSequential() or load.getMTerm().getName() != "D":
+                    in_front.append(f"{net.getName()} at {load.getInst().getName()}")
+                    continue
+                box = load.getInst().getBBox()
+                distance = (abs(box.xMin() + box.xMax() - pin.xMin() - pin.xMax())
+                            + abs(box.yMin() + box.yMax() - pin.yMin() - pin.yMax())) / 2 / MICRONS
+                farthest = max(farthest, distance)
+                if distance > CAPTURE_REACH_UM:
+                    far.append(load.getInst().getName())
+                count += 1
+    return {"captures": count, "capture_farthest_um": farthest, "capture_in_front": sorted(in_front),
+            "capture_far": sorted(far)}
 
 
 def edge_of(box, die):
@@ -249,6 +284,7 @@ def measure(level, database, placed, spef, out_path):
     figures["utilization_pct"] = utilization(block)
     figures["srams"] = sum(1 for inst in block.getInsts() if SRAM.fullmatch(inst.getMaster().getName()))
     figures.update(scan_figures(block))
+    figures.update(capture_figures(block))
     die = block.getDieArea()
     figures["die_um"] = [die.dx() / MICRONS, die.dy() / MICRONS]
     if level == "nce_part":
@@ -292,6 +328,13 @@ def level_rows(table, level, figures):
     table.add(f"{level} clock gating, gated flops", f"{figures['gated_pct']:.1f}% behind {figures['clock_gates']} gates",
               "gates present", figures["clock_gates"] > 0)
     table.add(f"{level} SRAM macros", figures["srams"], f"{SRAMS[level]}", figures["srams"] == SRAMS[level])
+    in_front = figures["capture_in_front"]
+    table.add(f"{level} SRAM outputs, cells in front of the capture register",
+              f"{len(in_front)} of {figures['captures'] + len(in_front)} loads" + (f" ({', '.join(in_front[:2])})" if in_front else ""),
+              "0", figures["captures"] > 0 and not in_front)
+    far = figures["capture_far"]
+    table.add(f"{level} SRAM capture registers beyond {CAPTURE_REACH_UM:.0f} um of their pin",
+              f"{len(far)}, farthest {figures['capture_farthest_um']:.1f} um", "0", figures["captures"] > 0 and not far)
     if not figures["clocks"]:
         table.add(f"{level} clock insertion", "no register clock pin with an arrival", "measured", False)
     for clock, kinds in sorted(figures["clocks"].items()):

@@ -175,4 +175,7 @@ checks-bad-inputs:
 	expect targets "^channel between .* FAIL" $(MAKE) --no-print-directory targets-report CHECKS=$(BAD) \
 	  TARGETS_DB_nce_part=$(SCAN_DB_nce_part) TARGETS_DB_nce_top=$(SCAN_DB_nce_top) \
 	  TARGETS_EDIT_nce_top=tests/faults/targets_channel_wide.tcl; \
+	expect capture "^nce_top SRAM outputs, cells in front .* FAIL" $(MAKE) --no-print-directory targets-report CHECKS=$(BAD)/capture \
+	  TARGETS_DB_nce_part=$(SCAN_DB_nce_part) TARGETS_DB_nce_top=$(SCAN_DB_nce_top) \
+	  TARGETS_EDIT_nce_top=tests/faults/capture_buffer.tcl; \
 	test $$failed -eq 0

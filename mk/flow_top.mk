@@ -19,10 +19,10 @@ nce_top_SCAN_CHAINS := 8
 define top_stage
 	mkdir -p $(TOP)/logs $(TOP)/reports
 	$(FLOW_ENV) LEVEL=nce_top BUILD_DIR=$(TOP) PART_VIEW_DIR=$(PART_VIEW_DIR) TOP_ROUTING_LAYER=TopMetal1 \
-	  SDC_FUNC=constraints/nce_top.func.sdc SDC_SHIFT=constraints/nce_top.shift.sdc \
+	  SDC_FUNC=$(or $(4),constraints/nce_top.func.sdc) SDC_SHIFT=constraints/nce_top.shift.sdc \
 	  PLACE_DENSITY=$(nce_top_PLACE_DENSITY) SCAN_CHAINS=$(nce_top_SCAN_CHAINS) \
 	  STAGE_IN=$< STAGE_OUT=$@ CORNERS="$(or $(2),slow)" CLOCK_TREE_BUILT=$(or $(3),0) \
-	  $(OPENROAD) -no_init -no_splash -exit $(1) > $(TOP)/logs/$(notdir $(basename $@)).log 2>&1 \
+	  $(5) $(OPENROAD) -no_init -no_splash -exit $(1) > $(TOP)/logs/$(notdir $(basename $@)).log 2>&1 \
 	  || (tail -30 $(TOP)/logs/$(notdir $(basename $@)).log; exit 1)
 endef
 
@@ -42,7 +42,11 @@ $(TOP)/3_scan.odb: $(TOP)/2_3_pins.odb flow/scan.tcl $(TOP_COMMON)
 $(TOP)/4_pdn.odb: $(TOP)/3_scan.odb flow/nce_top/pdn.tcl $(TOP_OUTLINE) $(TOP_COMMON)
 	$(call top_stage,flow/nce_top/pdn.tcl)
 
-$(TOP)/5_1_gpl.odb: $(TOP)/4_pdn.odb flow/global_place.tcl $(TOP_COMMON)
+$(TOP)/4_1_capture.odb: $(TOP)/4_pdn.odb flow/capture.tcl $(TOP_COMMON)
+	$(call top_stage,flow/capture.tcl)
+	grep "^capture registers" $(TOP)/logs/4_1_capture.log
+
+$(TOP)/5_1_gpl.odb: $(TOP)/4_1_capture.odb flow/global_place.tcl flow/sram_obstructions.tcl $(TOP_COMMON)
 	$(call top_stage,flow/global_place.tcl)
 
 $(TOP)/5_1_band.odb: $(TOP)/5_1_gpl.odb flow/nce_top/l1_band.tcl $(TOP_OUTLINE) $(TOP_COMMON)
@@ -80,11 +84,17 @@ $(TOP)/8_cts.odb: $(TOP)/7_grt.odb flow/cts.tcl flow/report_corners.tcl $(TOP_CO
 	$(call top_stage,flow/cts.tcl,slow fast)
 	grep -E "^(timing|Design area|instances)" $(TOP)/logs/8_cts.log
 
-$(TOP)/8_1_diodes.odb: $(TOP)/8_cts.odb flow/nce_top/diodes.tcl $(TOP_COMMON)
-	$(call top_stage,flow/nce_top/diodes.tcl,slow,1)
-	grep "^partition diodes" $(TOP)/logs/8_1_diodes.log
+# Shift-mode hold is repaired in a session of its own, which reads the
+# shift constraints in place of the functional ones.
+$(TOP)/8_1_shift.odb: $(TOP)/8_cts.odb flow/nce_top/shift_hold.tcl flow/report_corners.tcl $(TOP_COMMON)
+	$(call top_stage,flow/nce_top/shift_hold.tcl,slow fast,1,constraints/nce_top.shift.sdc)
+	grep -E "^(timing|Design area)" $(TOP)/logs/8_1_shift.log
 
-$(TOP)/9_route.odb: $(TOP)/8_1_diodes.odb flow/route.tcl flow/report_corners.tcl $(TOP_COMMON)
+$(TOP)/8_2_diodes.odb: $(TOP)/8_1_shift.odb flow/nce_top/diodes.tcl $(TOP_COMMON)
+	$(call top_stage,flow/nce_top/diodes.tcl,slow,1)
+	grep "^partition diodes" $(TOP)/logs/8_2_diodes.log
+
+$(TOP)/9_route.odb: $(TOP)/8_2_diodes.odb flow/route.tcl flow/report_corners.tcl $(TOP_COMMON)
 	$(call top_stage,flow/route.tcl,slow fast,1)
 	grep -E "^(timing|Design area|instances|\[INFO ANT-0002\]|\[INFO DRT-0199\])" $(TOP)/logs/9_route.log
 
@@ -94,7 +104,16 @@ $(TOP)/9_1_eco.odb: $(TOP)/9_route.odb $(TOP)/9_route_slow.spef $(TOP)/9_route_f
 	$(call top_stage,flow/eco.tcl,slow fast,1)
 	grep -E "^(timing|eco:|Design area|instances|\[INFO DRT-0199\])" $(TOP)/logs/9_1_eco.log
 
-$(TOP)/final.odb: $(TOP)/9_1_eco.odb flow/final.tcl flow/report_corners.tcl $(TOP_COMMON)
+$(TOP)/9_1_eco_slow.spef $(TOP)/9_1_eco_fast.spef: $(TOP)/9_1_eco.odb ;
+
+# The second pass repairs hold, then slew, capacitance and fanout, on the
+# wires that the first left, in a session of its own: routing after an
+# extraction in the same session stops with DRT-1010.
+$(TOP)/9_2_repair.odb: $(TOP)/9_1_eco.odb $(TOP)/9_1_eco_slow.spef $(TOP)/9_1_eco_fast.spef flow/eco.tcl flow/report_corners.tcl $(TOP_COMMON)
+	$(call top_stage,flow/eco.tcl,slow fast,1,,ECO_PASS=final)
+	grep -E "^(timing|eco:|Design area|instances|\[INFO DRT-0199\])" $(TOP)/logs/9_2_repair.log
+
+$(TOP)/final.odb: $(TOP)/9_2_repair.odb flow/final.tcl flow/report_corners.tcl $(TOP_COMMON)
 	$(call top_stage,flow/final.tcl,slow fast,1)
 	grep -E "^(timing|Design area|instances)" $(TOP)/logs/final.log
 

@@ -20,14 +20,14 @@ set column_box [list [$column_box xMin] [$column_box yMin] [$column_box xMax] [$
 set band_cells {}
 set other_cells {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "FIRM"} continue
   if {[regexp {^(u_stream[0-2]/|u_stream_voter[0-2]/|u_l1/|fault_|irq_)} [$inst getName]]} {
     lappend band_cells $inst
   } else {
     lappend other_cells $inst
   }
 }
-puts "cells for the L1 band: [llength $band_cells], others held: [llength $other_cells]"
+puts "cells for the L1 band: [llength $band_cells], others held: [llength $other_cells] (fixed capture registers apart)"
 
 # BAND CELLS ALONE
 # The halo blockages and the column region go for this pass, and every
