@@ -519,10 +519,7 @@ The partition outline is fixed by 52% placed utilization of its core:
 1150.08 x 1171.80 um, core 1129.92 x 1149.12 um. The weight buffer is a strip
 along the north edge. The two 512x64 (784.5 x 191.3 um) face each other across
 a 120 um channel that holds their capture registers (40 um halos and 40 um of
-rows), beside a 40 um routing corridor at the west edge. Each capture
-register is placed and fixed before global placement in the first free rows
-beyond its SRAM's halo, under the output pin that it captures, at both
-levels. The 1024x16
+rows), beside a 40 um routing corridor at the west edge. The 1024x16
 (236.8 x 336.5 um) stands in the north-east corner. No SRAM is rotated (R0 and
 MX only), because their Metal4 supply pins must cross the horizontal Metal5
 straps. Rows stop 4.8 um beside each macro and 40 um above and below, where the
@@ -543,7 +540,10 @@ each other across 120 um for their capture registers, with a corridor of two
 halos (80.6 um) on their west side and one of three halos (121.0 um) between
 them and the 1024x16. The corridors carry the wires between the L1 band and
 the centre band past bank A, because the SRAMs block Metal1 to Metal4, and
-give the channel between the 512x64 an exit at each end. Metal1 to Metal4
+give the channel between the 512x64 an exit at each end. Each of the top's
+capture registers is placed and fixed before global placement in the first
+free rows beyond its SRAM's halo, under the output pin that it captures; the
+partition's placer puts them in its channel unaided. Metal1 to Metal4
 are obstructed over the top's SRAMs, except a 2 um strip at each pin edge, so
 the top's signals cross them on TopMetal1. The partition keeps the SRAMs'
 own obstructions, since it has no layer above Metal5 to cross them. The L1 port, the fault outputs,

@@ -6,12 +6,16 @@ source $::env(FLOW_DIR)/open.tcl
 # the clock at the slow corner. Left to global placement, the top's bank A
 # capture registers went to the centre band, 250 um from their pins, behind
 # repeaters and with up to 109 fF on an output whose limit is 64
-# (top-signoff-1), and the partition's up to 132 um from their pins. A
-# placement region that held them between the 512x64 made global placement
-# diverge. So each register is placed and fixed here, at both levels, in the
-# first free rows beyond its SRAM's halo, under the output pin that it
+# (top-signoff-1). A placement region that held them between the 512x64
+# made global placement diverge. So each register is placed and fixed here,
+# in the first free rows beyond its SRAM's halo, under the output pin that it
 # captures. Two rows take each SRAM's registers, since a register is wider
-# than the pitch of the output pins.
+# than the pitch of the output pins. Only the top runs this stage: in the
+# partition the fixed registers crowded the decoder's logic in the channel,
+# setup after routing fell from -0.20 to -0.68 ns and the ECO's repair
+# stopped with RSZ-0074 on a net there (part-route-1, clean-1). The
+# partition's placer puts its capture registers in the channel on its own,
+# up to 132 um from their pins (part-signoff-6).
 set block [ord::get_db_block]
 set site [ord::microns_to_dbu 0.48]
 set rows_per_macro 4

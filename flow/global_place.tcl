@@ -3,8 +3,8 @@ source $::env(FLOW_DIR)/open.tcl
 # The top's signals cross its SRAMs on TopMetal1, so there Metal1 to Metal4
 # are obstructed over them. A partition has no layer above Metal5 to cross
 # its SRAMs: with the obstructions, the partition's weight-buffer nets went
-# round the SRAMs, setup after routing fell from -0.20 to -0.63 ns and the
-# ECO's repair stopped with RSZ-0074 (part-route-1).
+# round the SRAMs and setup after routing fell from -0.20 to -0.63 ns
+# (part-route-1).
 if {$top_routing_layer eq "TopMetal1"} {
   source $::env(FLOW_DIR)/sram_obstructions.tcl
 }

@@ -332,9 +332,8 @@ def level_rows(table, level, figures):
     table.add(f"{level} SRAM outputs, cells in front of the capture register",
               f"{len(in_front)} of {figures['captures'] + len(in_front)} loads" + (f" ({', '.join(in_front[:2])})" if in_front else ""),
               "0", figures["captures"] > 0 and not in_front)
-    far = figures["capture_far"]
     table.add(f"{level} SRAM capture registers beyond {CAPTURE_REACH_UM:.0f} um of their pin",
-              f"{len(far)}, farthest {figures['capture_farthest_um']:.1f} um", "0", figures["captures"] > 0 and not far)
+              f"{len(figures['capture_far'])}, farthest {figures['capture_farthest_um']:.1f} um", "-", None)
     if not figures["clocks"]:
         table.add(f"{level} clock insertion", "no register clock pin with an arrival", "measured", False)
     for clock, kinds in sorted(figures["clocks"].items()):

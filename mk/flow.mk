@@ -70,11 +70,7 @@ $(PART)/3_scan.odb: $(PART)/2_3_pins.odb flow/scan.tcl $(PART_COMMON)
 $(PART)/4_pdn.odb: $(PART)/3_scan.odb flow/nce_part/pdn.tcl $(PART_COMMON)
 	$(call part_stage,flow/nce_part/pdn.tcl)
 
-$(PART)/4_1_capture.odb: $(PART)/4_pdn.odb flow/capture.tcl $(PART_COMMON)
-	$(call part_stage,flow/capture.tcl)
-	grep "^capture registers" $(PART)/logs/4_1_capture.log
-
-$(PART)/5_1_gpl.odb: $(PART)/4_1_capture.odb flow/global_place.tcl $(PART_COMMON)
+$(PART)/5_1_gpl.odb: $(PART)/4_pdn.odb flow/global_place.tcl $(PART_COMMON)
 	$(call part_stage,flow/global_place.tcl)
 
 $(PART)/5_2_stitch.odb: $(PART)/5_1_gpl.odb flow/scan_stitch.tcl $(PART_COMMON)
