@@ -82,22 +82,34 @@ global_route -end_incremental {*}[expr {$top_routing_layer eq "TopMetal1" ? {-al
 # DETAILED ROUTE
 # Antennas that the detailed wires break get diodes at their sinks and a
 # further routing round, until none is left. Two rounds left one net at
-# 544 against 200 (top-eco-2), so up to six are run. A net still left is
-# listed in the report, and sign-off's antenna check judges it.
-set route_args [list -output_drc $reports/${stage_name}_drc.rpt -verbose 1]
+# 544 against 200 (top-eco-2), so up to six are run. Diodes alone are used:
+# the jumpers that the repair also inserted at the top were routed on
+# TopMetal1 over bank A, where 175 shorts and spacing violations stayed
+# through ten routing passes (top-eco-3). The rounds stop while the router
+# reports violations, since each round would reroute on top of them. A net
+# still left is listed in the report, and sign-off's antenna check judges it.
+set drc_report $reports/${stage_name}_drc.rpt
+set route_args [list -output_drc $drc_report -verbose 1]
 if {$top_routing_layer eq "TopMetal1"} {
-  lappend route_args -droute_end_iter 20
+  lappend route_args -droute_end_iter 12
+}
+proc routing_violations {report} {
+  set handle [open $report]
+  set count [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+  return $count
 }
 detailed_route {*}$route_args
 set antenna_report $reports/${stage_name}_antennas.rpt
 for {set round 1} {$round <= 6} {incr round} {
   set violations [check_antennas -report_file $antenna_report]
-  puts "eco: antenna round $round, $violations nets over the ratio"
-  if {$violations == 0} break
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+  set drc_left [routing_violations $drc_report]
+  puts "eco: antenna round $round, $violations nets over the ratio, $drc_left routing violations"
+  if {$violations == 0 || $drc_left > 0} break
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -diode_only
   detailed_route {*}$route_args
 }
-puts "eco: [check_antennas -report_file $antenna_report] antenna nets left"
+puts "eco: [check_antennas -report_file $antenna_report] antenna nets and [routing_violations $drc_report] routing violations left"
 
 # The router's patches are lost once parasitics are extracted, so the
 # database is written first.
