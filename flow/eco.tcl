@@ -39,11 +39,21 @@ set before [net_signatures $block]
 # (ECO_PASS final), in a session of its own on this stage's extraction,
 # therefore repairs hold first and then slew, capacitance and fanout, so that
 # no repair comes after it but antenna diodes.
+#
+# The resizer stops with RSZ-0074 on a net whose global route misses a pin
+# that an antenna diode added since, which ended the stage (clean-1 at the
+# partition, top-eco-5 in the second pass). A repair that stops so is
+# reported, and the stage goes on with the changes made until then.
+proc try_repair {args} {
+  if {[catch {uplevel 1 $args} message]} {
+    puts "eco: [lindex $args 0] stopped: $message"
+  }
+}
 global_route -start_incremental
 set eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : "timing"}]
 if {$eco_pass eq "final"} {
-  repair_timing -hold -hold_margin 0.06 -max_buffer_percent 5
-  repair_design -slew_margin 10 -cap_margin 10
+  try_repair repair_timing -hold -hold_margin 0.06 -max_buffer_percent 5
+  try_repair repair_design -slew_margin 10 -cap_margin 10
 } else {
   # At the top, setup repair crashed in its first pass (signal 11 in
   # repairSetup, top-eco-1), on a reset net of weak buffers with 1.6 ns
@@ -54,12 +64,12 @@ if {$eco_pass eq "final"} {
   set setup_options {}
   set hold_margin 0.03
   if {$top_routing_layer eq "TopMetal1"} {
-    repair_design -slew_margin 10 -cap_margin 10
+    try_repair repair_design -slew_margin 10 -cap_margin 10
     set setup_options -skip_buffer_removal
     set hold_margin 0.06
   }
-  repair_timing -setup -setup_margin 0.15 -repair_tns 100 {*}$setup_options
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+  try_repair repair_timing -setup -setup_margin 0.15 -repair_tns 100 {*}$setup_options
+  try_repair repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 }
 detailed_placement
 check_placement -verbose

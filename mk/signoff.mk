@@ -1,12 +1,12 @@
 # FULL SIGN-OFF
 # Rebuilds every level from the kit script to GDS, runs the sign-off command
-# on each level, the partition first, then the project's own checks and the
-# hand-off with its view checks. It takes hours and runs outside CI. Each
-# step runs even when one before it failed, so that every miss is known, and
-# the last line counts them.
+# on each level, the partition first, and then the project's own checks. The
+# hand-off (make handoff) runs after it. It takes hours and runs outside CI.
+# Each step runs even when one before it failed, so that every miss is
+# known, and the last line counts them.
 .PHONY: signoff nce_top-signoff
 
-SIGNOFF_STEPS := kit nce_part-final nce_part-views nce_part-signoff nce_top-final nce_top-signoff checks handoff
+SIGNOFF_STEPS := kit nce_part-final nce_part-views nce_part-signoff nce_top-final nce_top-signoff checks
 
 nce_top-signoff: $(TOP)/1_synth.v $(TOP)/final.odb $(TOP)/final.gds
 	$(SIGNOFF) run signoff/nce_top.toml -j $(JOBS) --out build/signoff/nce_top
