@@ -596,6 +596,123 @@ table.
      - 
      - 
      - 2 abstracts and 6 timing views pass, within 0.1 ps
+   * - top-place-11
+     - ``nce_top``
+     - detailed placement, capture registers fixed at the SRAM pins, obstructions over the SRAMs
+     - -0.093
+     - -0.197
+     - -0.072
+     - not run
+     - not run
+     - 75%
+   * - top-grt-11
+     - ``nce_top``
+     - global route, ten iterations
+     - -5.235
+     - 
+     - -0.029
+     - 10 tracks
+     - not run
+     - 75%
+   * - top-cts-6
+     - ``nce_top``
+     - tree, APB tree built to the core tree's arrival (24 buffers), two clock nets split
+     - -0.760
+     - -21.861
+     - -0.032 (fast)
+     - 
+     - not run
+     - 76%
+   * - top-shift-1
+     - ``nce_top``
+     - shift-mode hold repair, 95 buffers
+     - 
+     - 
+     - -0.154 to +0.090 (shift, fast)
+     - 
+     - not run
+     - 76%
+   * - top-route-9
+     - ``nce_top``
+     - global and detailed route
+     - -1.306 (flow-only reset bypass)
+     - -50.343
+     - -0.007 (fast)
+     - none
+     - 0, 293 antenna nets
+     - 
+   * - top-eco-3
+     - ``nce_top``
+     - ECO, antenna repair with jumpers, stopped
+     - 
+     - 
+     - 
+     - 
+     - 175 after ten passes
+     - 
+   * - top-eco-4
+     - ``nce_top``
+     - ECO, antenna repair with diodes alone
+     - -0.051
+     - -0.117
+     - -0.068 (fast)
+     - 
+     - 27, 23 antenna nets
+     - 
+   * - top-eco-5
+     - ``nce_top``
+     - second ECO pass, RSZ-0074 in repair_design
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+   * - top-eco-6
+     - ``nce_top``
+     - second ECO pass, a stopped repair reported
+     - 
+     - 
+     - 
+     - 
+     - see record
+     - 
+   * - part-route-1
+     - ``nce_part``
+     - capture registers fixed and obstructions over the SRAMs, to the ECO
+     - -0.626 (route)
+     - -8.386
+     - +0.179
+     - 
+     - 0; ECO stopped with RSZ-0074
+     - 52%
+   * - clean-1
+     - both
+     - ``make signoff`` at 1c75012
+     - 
+     - 
+     - 
+     - 
+     - partition ECO stopped with RSZ-0074
+     - 
+   * - clean-2
+     - both
+     - ``make signoff`` at d197386, stopped after a minute for the antenna change
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - clean-3
+     - both
+     - ``make signoff`` at 24f5fc4, stopped at the top's tree when top-eco-5 failed
+     - partition +0.125
+     - 0
+     - partition +0.027
+     - 
+     - partition clean
+     - 56.3%
 
 Records
 -------
@@ -613,3 +730,5 @@ Records
 - ``core_reset_timing.rst``: top-reset-sta-1, the core reset's paths into the L1 output registers
 - ``top_timing_compare.rst``: timing-compare-1, why the flow, the sign-off and flat timing disagree on the top's hold, the flat script's fix and the ECO's hold margin
 - ``handoff_views.rst``: views-1 and views-2, the top's abstract and timing views, the SPEF of each corner, the view checks and their bad inputs
+- ``top_closure_classes.rst``: top-place-11 to top-eco-6 and part-route-1, the top's misses of top-signoff-1 class by class
+- ``clean_build.rst``: clean-1 to clean-4, the release build from a fresh clone
