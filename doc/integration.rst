@@ -82,11 +82,14 @@ at 25 MHz, with ``test_mode_i`` and ``scan_en_i`` at 1 and both resets held
 high. Mode shift times every path between the two domains as synchronous,
 the crossing of the top's chain 0 behind its lockup latch among them, so
 the two trees must reach their registers at the same time, and the chip
-must deliver the scan clock to both pins without skew. In the final run
-they do not: ``pclk_i``'s tree reaches its registers at 1.22 ns and
-``clk_i``'s at 3.08 ns (slow), and 194 to 258 endpoints of mode shift miss
-hold by up to 1.407 ns (top-signoff-1). The tree of ``pclk_i`` is being
-rebuilt to the insertion delay of ``clk_i``.
+must deliver the scan clock to both pins without skew. The tree of
+``pclk_i`` therefore starts with a chain of 22 buffers that brings its mean
+arrival to that of ``clk_i``: 3.453 ns against 3.392 ns at the slow corner
+and 1.622 ns against 1.628 ns at the fast one (clean-4, tree stage). Before
+the chain, 194 to 258 endpoints of mode shift missed hold by up to
+1.407 ns (top-signoff-1). The chain adds the same delay to every APB port
+arc in the timing views, since the APB budgets count from the APB
+registers' own mean arrival.
 
 .. list-table::
    :header-rows: 1
