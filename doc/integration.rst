@@ -57,17 +57,20 @@ shifted by the block's insertion delay:
      - Value
      - Run
    * - Clock insertion at the top's registers
-     - 3.08 ns, 0.71 ns of skew
-     - top-signoff-1
+     - 3.42 ns, 0.71 ns of skew
+     - clean-4, sign-off
    * - Arrival at the top's registers
-     - 2.92 to 3.66 ns
-     - top-final-1, targets report
+     - 2.91 to 3.65 ns, 3.33 ns mean
+     - clean-4, targets report
    * - Arrival at the partitions' registers through the top
-     - 2.94 to 3.24 ns
-     - top-final-1, targets report
+     - 2.89 to 3.47 ns
+     - clean-4, targets report
+   * - Arrival at the APB registers (``pclk_i``)
+     - 3.56 to 3.62 ns, 3.59 ns mean
+     - clean-4, targets report
 
 Sign-off's clocks check, which holds the registers on port paths near that
-mean, passed in top-signoff-1. The chip's L1 clock must be balanced to the
+mean, passed in top-signoff-1 and in clean-4. The chip's L1 clock must be balanced to the
 insertion, or the difference taken from its 6.3 ns. A chip that times the
 block by its Liberty view needs no separate figure: the arcs count from the
 ``clk_i`` pin and contain the insertion delay, and ``min_clock_tree_path``
@@ -87,7 +90,8 @@ must deliver the scan clock to both pins without skew. The tree of
 arrival to that of ``clk_i``: 3.453 ns against 3.392 ns at the slow corner
 and 1.622 ns against 1.628 ns at the fast one (clean-4, tree stage). Before
 the chain, 194 to 258 endpoints of mode shift missed hold by up to
-1.407 ns (top-signoff-1). The chain adds the same delay to every APB port
+1.407 ns (top-signoff-1); in clean-4 one path misses, from ``scan_in_i[0]``
+to the head of chain 0, by 0.102 ns at the fast corner. The chain adds the same delay to every APB port
 arc in the timing views, since the APB budgets count from the APB
 registers' own mean arrival.
 
@@ -105,7 +109,7 @@ registers' own mean arrival.
      - 303 to 306
 
 The lengths are those of the scan shift simulation on the final databases
-of part-signoff-6 and top-final-1. A pattern takes as many shift cycles as
+of clean-4. A pattern takes as many shift cycles as
 the longest chain has flops.
 
 Power
@@ -131,14 +135,14 @@ fed where the top's TopMetal2 straps cross them.
      - the crossings with the top's TopMetal2 straps
      - 0.08% (0.96 mV)
      - 1.5%
-     - part-signoff-5
+     - clean-4
    * - ``nce_top``
      - both ends of every TopMetal2 strap
-     - 0.21% (2.57 mV)
+     - 0.20% (2.39 mV)
      - 1.5%
-     - top-signoff-1
+     - clean-4
 
-The drops add up to 0.29%. The chip's own drop up to the ends of the straps
+The drops add up to 0.28%. The chip's own drop up to the ends of the straps
 comes on top of that and is not part of either figure. A strap fed at one
 end only was not measured.
 

@@ -713,6 +713,24 @@ table.
      - 
      - partition clean
      - 56.3%
+   * - clean-4
+     - both
+     - ``make signoff`` at a73b74e, the release build: partition SIGNOFF FAIL on its record alone, top SIGNOFF FAIL (shift hold, slew and load, record, levels; antenna open)
+     - partition +0.125, top +0.001
+     - 0
+     - partition +0.027, top +0.007 (func), -0.102 (shift)
+     - none
+     - 0 router violations, DRC and LVS clean
+     - partition 56.3%, top 76.3%
+   * - part-signoff-7
+     - ``nce_part``
+     - clean-4's layout, ``--only timing,routing --record``
+     - +0.125
+     - 0
+     - +0.027
+     - 
+     - 
+     - 56.3%
 
 Records
 -------

@@ -145,10 +145,25 @@ Routing over the SRAMs
 
 Metal1 to Metal4 are obstructed over each of the top's SRAMs except a 2 um
 strip at its pin edge (flow/sram_obstructions.tcl, before global placement),
-so the top's signals cross them on TopMetal1. At the partition the
+so the top's signals cross them on TopMetal1. In clean-4 the router's own
+report was empty at the end of the route stage and of both ECO passes
+(route_drc.rpt, 9_1_eco_drc.rpt and 9_2_repair_drc.rpt, 0 violations each),
+against six shorts to the lower 512x64's Metal4 supply in top-eco-2; the
+sign-off's routing check passed as before. The hot spot of top-eco-4 over
+bank A's lower 512x64 did not recur there. At the partition the
 obstructions sent the weight buffer's nets round the SRAMs: setup after
 routing fell to -0.63 ns (part-route-1), so the partition keeps the SRAMs'
-own obstructions.
+own obstructions, and its router reports were empty without them.
+
+Result in the clean build
+-------------------------
+
+clean-4 carries every change above (runs/clean_build.rst). The antenna
+rounds of its first ECO pass went 303, 15, 1, 2, 1 and 1 nets, with the
+router's report empty after each round, and the second pass's rounds ended
+at one net as well. Its second pass stopped its electrical repair with
+RSZ-0074 on the first net, so the slews, loads and fanouts that the first
+pass left stay (signoff/pending).
 
 Not run
 -------

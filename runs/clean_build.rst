@@ -1,0 +1,163 @@
+Clean build
+===========
+
+The release build is one ``make signoff`` from a fresh clone of the
+repository with an empty build folder: the kit script, both levels from
+synthesis to GDS, the sign-off of each level, and the project's own checks
+(four-state simulation, scan shift simulation of every chain, flat timing,
+the targets report and the withdrawn-shape check). It ran on 15 cores,
+eight threads a flow stage and eight sign-off jobs.
+
+Attempts
+--------
+
+- clean-1 (commit 1c75012) stopped after 17 minutes: the partition's ECO
+  stopped with RSZ-0074 on a decoder net in the channel where the capture
+  registers had been fixed. The capture stage was then limited to the top.
+- clean-2 (d197386) was stopped after a minute, when top-eco-3 showed the
+  antenna repair's jumpers, so that the build would carry the change.
+- clean-3 (24f5fc4) built and signed off the partition (every check passed
+  but the record, whose setup slack and wire length had moved) and was
+  stopped at the top's tree stage when top-eco-5 showed that the second ECO
+  pass would stop with RSZ-0074.
+- clean-4 (a73b74e) is the release build.
+
+clean-4
+-------
+
+``make signoff`` at commit a73b74e, started at 18:33 on a fresh clone with
+an empty build folder, beside a copy of the locked limits. The partition's
+flow and views took 27 minutes, its sign-off 13.
+
+Partition, from the sign-off's report:
+
+::
+
+    PASS  antenna      1 of 1 items passed, 37 s
+    PASS  electrical   19 of 19 items passed, 79 s
+    PASS  slack        42 of 42 items passed, 80 s
+    PASS  routing      6 of 6 items passed, 180 s
+    PASS  ir           2 of 2 items passed, 285 s
+    PASS  lvs          11 of 11 items passed, 303 s
+    PASS  drc          3 of 3 items passed, 744 s
+    PASS  goals        2 of 2 items passed, 0 s
+    FAIL  record       14 of 16 items passed, 0 s
+    SIGNOFF FAIL nce_part (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, levels
+
+The record failed because this build moved two of its figures: setup slack
++0.125 ns (recorded +0.333 ns, from part-signoff-3) and wire length
+1.0995e6 um (1.0775e6). Every other check passed: setup +0.125 ns and hold
++0.027 ns (fast corner), IR drop 0.08%, DRC and LVS clean, no antenna,
+16,332 synthesized cells and 20,553 placed, 56.3% utilization, 25.7 mW.
+The two figures were then recorded from this build's layout with
+``signoff run signoff/nce_part.toml --only timing,routing --record``
+(part-signoff-7), which wrote them to runs/signoff.csv; the full sign-off
+was not repeated after that, so no clean build has shown the partition's
+record check passing.
+
+Top, flow (stage logs of clean-4):
+
+::
+
+    capture registers: 272 placed and fixed, farthest 49.3 um from its pin
+    clock fanout: 2 nets split
+    apb clock: 22 stages, mean arrival slow 3.453 / fast 1.622 ns, clk_i slow 3.392 / fast 1.628 ns
+    timing cts slow: setup wns -0.205 tns -1.553, worst -0.205, hold wns 0.000 tns 0.000, worst 0.282
+    [INFO ANT-0002] Found 301 net violations.
+    eco: antenna round 1, 303 nets over the ratio, 0 routing violations
+    eco: antenna round 2, 15 nets over the ratio, 0 routing violations
+    eco: 1 antenna nets and 0 routing violations left
+    timing 9_1_eco slow: setup wns 0.000 tns 0.000, worst 0.001, hold wns 0.000 tns 0.000, worst 0.127
+    eco: repair_design stopped: RSZ-0074
+    eco: 1 antenna nets and 0 routing violations left
+    timing final slow: setup wns 0.000 tns 0.000, worst 0.001, hold wns 0.000 tns 0.000, worst 0.109
+    timing final fast: setup wns 0.000 tns 0.000, worst 1.954, hold wns 0.000 tns 0.000, worst 0.015
+
+With the obstructions over the SRAMs the router's reports of both ECO passes
+ended empty, against six shorts to an SRAM's Metal4 supply in top-eco-2.
+
+Top, sign-off:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 10 s
+    PASS  structure    7 of 7 items passed, 46 s
+    PASS  bench        16 of 16 items passed, 78 s
+    PASS  crossings    8 of 8 items passed, 130 s
+    PASS  placement    3 of 3 items passed, 136 s
+    OPEN  antenna      0 of 1 items passed, 144 s
+    PASS  grid         7 of 7 items passed, 231 s
+    PASS  equiv        6 of 6 items passed, 252 s
+    PASS  parasitics   3 of 3 items passed, 337 s
+    FAIL  electrical   14 of 20 items passed, 342 s
+    FAIL  slack        33 of 37 items passed, 343 s
+    PASS  corners      12 of 12 items passed, 344 s
+    PASS  coverage     3 of 3 items passed, 345 s
+    PASS  constrained  19 of 19 items passed, 502 s
+    PASS  clocks       16 of 16 items passed, 502 s
+    PASS  exceptions   3 of 3 items passed, 502 s
+    PASS  gatesim      24 of 24 items passed, 507 s
+    PASS  sdc          21 of 21 items passed, 507 s
+    PASS  power        4 of 4 items passed, 744 s
+    PASS  routing      6 of 6 items passed, 776 s
+    PASS  macros       15 of 15 items passed, 806 s
+    PASS  ir           2 of 2 items passed, 859 s
+    PASS  mutants      2 of 2 items passed, 1070 s
+    PASS  lvs          12 of 12 items passed, 1071 s
+    PASS  rtl          7 of 7 items passed, 1089 s
+    PASS  drc          3 of 3 items passed, 2820 s
+    FAIL  levels       0 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    FAIL  record       14 of 17 items passed, 0 s
+    SIGNOFF FAIL nce_top (not signed off): 26 passed; failed: slack, electrical, levels, record; open: antenna; not applicable: frozen, rebuilt, faults
+
+Setup +0.001 ns (slow), hold +0.007 ns in mode ``func`` (fast) and
+-0.102 ns in mode ``shift`` on the one path from ``scan_in_i[0]``; IR drop
+0.20%; DRC and LVS clean; 37,769 synthesized and 49,779 placed cells, 76.3%;
+139.4 mW; clock insertion 3.42 ns with 0.71 ns of skew. The row
+``hold/func/fast*`` of signoff/pending failed as covering nothing, and so did
+``fanout/*``: both classes passed, and the rows are gone. The record failed
+on the moved figures and on ``aspect_ratio``, which it had not held before,
+and ``levels`` on the partition's FAIL, which came from its record alone.
+
+The project's checks
+--------------------
+
+The checks step of ``make signoff`` was one make target and stopped at the
+first check that failed, flat timing, so the targets report and the
+withdrawn-shape check did not run in it. They were run by hand on clean-4's
+files (``make -k withdrawn targets-report``), and ``make signoff`` now runs
+each check as a step of its own. The checks were also run once by hand
+while the top's sign-off was running, with the same result for the first
+four.
+
+::
+
+    xprop: PASS
+    scan shift: PASS 8 chains, 1006 shifts
+    scan shift: PASS 40 chains, 2014 shifts
+    flat timing nce_top func slow: FAIL (1)        all paths setup slack -0.011 ns
+    flat timing nce_top shift slow: FAIL (2)       scan inputs hold slack -0.097 ns
+    flat timing nce_top func fast: PASS
+    flat timing nce_top shift fast: FAIL (2)       scan inputs hold slack -0.102 ns
+    withdrawn check: 8 files clean of RM_IHPSG13_1P_1024x64_c2_bm_bist
+    nce_top SRAM outputs, cells in front of the capture register   0 of 272 loads   PASS
+    nce_top SRAM capture registers beyond 100 um of their pin      0, farthest 49.3 um
+    nce_top pclk_i insertion at flops   3.592 ns mean, 3.561 to 3.617, spread 0.056
+    static IR drop, partition and top added   no sign-off figure   FAIL
+
+The targets report ran while the top's sign-off was still running, so it
+found no top IR drop; every other target passed. The sign-off's own figures
+give 0.08% and 0.20%, 0.28% together against 3%.
+
+Flat timing's setup miss at the slow corner (-0.011 ns) lies in the flat
+netlist only; the top's sign-off, which times the partitions by their
+views, met setup. Its shift-mode hold misses are the sign-off's scan-input
+miss (signoff/pending).
+
+Not run on this build: ``make handoff`` and ``signoff run ... --release``.
