@@ -151,9 +151,23 @@ four.
     nce_top pclk_i insertion at flops   3.592 ns mean, 3.561 to 3.617, spread 0.056
     static IR drop, partition and top added   no sign-off figure   FAIL
 
-The targets report ran while the top's sign-off was still running, so it
-found no top IR drop; every other target passed. The sign-off's own figures
-give 0.08% and 0.20%, 0.28% together against 3%.
+The targets report above ran while the top's sign-off was still running,
+so it found no top IR drop. Run again once the sign-off had finished, it
+passed every target:
+
+::
+
+    static IR drop, partition and top added   0.08 + 0.20 = 0.28%   <= 3.0%   PASS
+    targets: PASS (0 missed)
+
+``make signoff`` itself ended:
+
+::
+
+    make signoff: 4 passed, 3 failed, 200 minutes
+
+The three failed steps are the two sign-offs and the checks step (flat
+timing).
 
 Flat timing's setup miss at the slow corner (-0.011 ns) lies in the flat
 netlist only; the top's sign-off, which times the partitions by their

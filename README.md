@@ -61,7 +61,7 @@ exercised (runs/clip_flag.rst).
   registers, SRAM routing obstructions, APB tree delay chain, shift-mode hold
   stage and two-pass ECO, the project's checks, and the hand-off views
   (`make handoff`).
-- Checked with: `make signoff` (clean-4: partition flow and sign-off 37 minutes, top flow 113, top sign-off 47, checks 7), `make ci` on a
+- Checked with: `make signoff` (clean-4, 200 minutes: partition flow and sign-off 37, top flow 113, top sign-off 47, checks 3; the targets report and withdrawn-shape check by hand afterwards, both passing), `make ci` on a
   clean clone (8 passed, 0 failed).
 - Not run on this build: `make handoff` (the views were last built and
   checked in views-2, on the build before), `signoff run ... --release` on
