@@ -35,23 +35,47 @@ set before [net_signatures $block]
 # the rerouted nets take back. A net that the slew or setup repair splits
 # keeps its old extracted wires for the rest of the session, and hold repair
 # misjudged it (in_groups[5]/SCD read +0.31 ns here and -0.017 ns at
-# sign-off, timing-compare-1). At the top a second pass of this stage
-# (ECO_PASS final), in a session of its own on this stage's extraction,
-# therefore repairs hold first and then slew, capacitance and fanout, so that
+# sign-off, timing-compare-1). At the top two more passes of this stage
+# follow, each in a session of its own on the extraction of the pass before:
+# one in mode shift (ECO_PASS shift, below) and a final one (ECO_PASS final),
+# which repairs hold first and then slew, capacitance and fanout, so that
 # no repair comes after it but antenna diodes.
 #
-# The resizer stops with RSZ-0074 on a net whose global route misses a pin
-# that an antenna diode added since, which ended the stage (clean-1 at the
-# partition, top-eco-5 in the second pass). A repair that stops so is
-# reported, and the stage goes on with the changes made until then.
+# The resizer stopped with RSZ-0074 ("failed to build tree from global
+# routes") on nets whose stored routing guides no longer reach all their
+# pins once a pass has added antenna diodes and rerouted: in clean-4 it
+# stopped the second pass's repair_design at its first net, so that eight
+# slews and eight loads reached sign-off. The global router, run in full on
+# a routed database, routes none of the routed nets and leaves the
+# incremental router without those guides; the resizer then judges the
+# nets by their extracted wires and rebuffers them on Steiner trees, and
+# the incremental router routes afresh each net that the repairs change
+# (exp9-grt: no RSZ-0074, 87 nets repaired at the start of the final pass
+# of clean-4, which had stopped at the first). The later passes start so.
+# A repair that still stops is reported, and the stage goes on with the
+# changes made until then.
 proc try_repair {args} {
   if {[catch {uplevel 1 $args} message]} {
     puts "eco: [lindex $args 0] stopped: $message"
   }
 }
-global_route -start_incremental
 set eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : "timing"}]
-if {$eco_pass eq "final"} {
+if {$eco_pass ne "timing"} {
+  global_route
+}
+global_route -start_incremental
+if {$eco_pass eq "shift"} {
+  # SHIFT-MODE HOLD (top, constraints of mode shift)
+  # The hold stage after the tree repairs shift mode on estimated wires.
+  # On the routed wires of clean-4 one scan input path still missed hold
+  # at sign-off (scan_in_i[0] to an APB register's SCD, -0.102 ns at the
+  # fast corner). The scan inputs count from the core tree's mean arrival,
+  # which sign-off read at 3.17 ns (slow) on the extracted clock wires and
+  # the tree stage at 3.39 ns on estimated ones, while the APB tree read
+  # 3.42 and 3.45 ns. This pass repairs hold in shift mode on the extracted
+  # wires, with the functional passes' margin.
+  try_repair repair_timing -hold -hold_margin 0.06 -max_buffer_percent 5
+} elseif {$eco_pass eq "final"} {
   try_repair repair_timing -hold -hold_margin 0.06 -max_buffer_percent 5
   try_repair repair_design -slew_margin 10 -cap_margin 10
 } else {

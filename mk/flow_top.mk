@@ -106,14 +106,21 @@ $(TOP)/9_1_eco.odb: $(TOP)/9_route.odb $(TOP)/9_route_slow.spef $(TOP)/9_route_f
 
 $(TOP)/9_1_eco_slow.spef $(TOP)/9_1_eco_fast.spef: $(TOP)/9_1_eco.odb ;
 
-# The second pass repairs hold, then slew, capacitance and fanout, on the
-# wires that the first left, in a session of its own: routing after an
-# extraction in the same session stops with DRT-1010.
-$(TOP)/9_2_repair.odb: $(TOP)/9_1_eco.odb $(TOP)/9_1_eco_slow.spef $(TOP)/9_1_eco_fast.spef flow/eco.tcl flow/report_corners.tcl $(TOP_COMMON)
-	$(call top_stage,flow/eco.tcl,slow fast,1,,ECO_PASS=final)
-	grep -E "^(timing|eco:|Design area|instances|\[INFO DRT-0199\])" $(TOP)/logs/9_2_repair.log
+# The later passes run in sessions of their own, each on the wires that the
+# pass before left: routing after an extraction in the same session stops
+# with DRT-1010. The second pass repairs hold in mode shift, with its
+# constraints; the third repairs hold, then slew, capacitance and fanout.
+$(TOP)/9_2_shift.odb: $(TOP)/9_1_eco.odb $(TOP)/9_1_eco_slow.spef $(TOP)/9_1_eco_fast.spef flow/eco.tcl flow/report_corners.tcl $(TOP_COMMON)
+	$(call top_stage,flow/eco.tcl,slow fast,1,constraints/nce_top.shift.sdc,ECO_PASS=shift)
+	grep -E "^(timing|eco:|Design area|instances|\[INFO DRT-0199\])" $(TOP)/logs/9_2_shift.log
 
-$(TOP)/final.odb: $(TOP)/9_2_repair.odb flow/final.tcl flow/report_corners.tcl $(TOP_COMMON)
+$(TOP)/9_2_shift_slow.spef $(TOP)/9_2_shift_fast.spef: $(TOP)/9_2_shift.odb ;
+
+$(TOP)/9_3_repair.odb: $(TOP)/9_2_shift.odb $(TOP)/9_2_shift_slow.spef $(TOP)/9_2_shift_fast.spef flow/eco.tcl flow/report_corners.tcl $(TOP_COMMON)
+	$(call top_stage,flow/eco.tcl,slow fast,1,,ECO_PASS=final)
+	grep -E "^(timing|eco:|Design area|instances|\[INFO DRT-0199\])" $(TOP)/logs/9_3_repair.log
+
+$(TOP)/final.odb: $(TOP)/9_3_repair.odb flow/final.tcl flow/report_corners.tcl $(TOP_COMMON)
 	$(call top_stage,flow/final.tcl,slow fast,1)
 	grep -E "^(timing|Design area|instances)" $(TOP)/logs/final.log
 
