@@ -38,8 +38,8 @@ set before [net_signatures $block]
 # sign-off, timing-compare-1). At the top two more passes of this stage
 # follow, each in a session of its own on the extraction of the pass before:
 # one in mode shift (ECO_PASS shift, below) and a final one (ECO_PASS final),
-# which repairs hold first and then slew, capacitance and fanout, so that
-# no repair comes after it but antenna diodes.
+# which repairs slew, capacitance and fanout, then setup by sizing, then
+# hold, so that no repair comes after it but antenna diodes.
 #
 # The resizer stopped with RSZ-0074 ("failed to build tree from global
 # routes") on nets whose stored routing guides no longer reach all their
@@ -50,8 +50,8 @@ set before [net_signatures $block]
 # incremental router without those guides; the resizer then judges the
 # nets by their extracted wires and rebuffers them on Steiner trees, and
 # the incremental router routes afresh each net that the repairs change
-# (exp9-grt: no RSZ-0074, 87 nets repaired at the start of the final pass
-# of clean-4, which had stopped at the first). The later passes start so.
+# (exp9: no RSZ-0074, 87 nets repaired on the database of clean-4's first
+# pass, which had stopped at the first). The later passes start so.
 # A repair that still stops is reported, and the stage goes on with the
 # changes made until then.
 proc try_repair {args} {
@@ -76,8 +76,18 @@ if {$eco_pass eq "shift"} {
   # wires, with the functional passes' margin.
   try_repair repair_timing -hold -hold_margin 0.06 -max_buffer_percent 5
 } elseif {$eco_pass eq "final"} {
-  try_repair repair_timing -hold -hold_margin 0.06 -max_buffer_percent 5
+  # FINAL PASS
+  # Slew, capacitance and fanout first: after a hold repair the resizer
+  # rebuilt nets from the stored guides and stopped with RSZ-0074 even so
+  # (exp9, on the shift pass's database), while first in the session it
+  # repaired 87 nets. Setup is then recovered by sizing alone, since the
+  # nets that a buffer would make have no estimate in this session: the
+  # launch registers of the activation buffer (gen_launch data_q) ended at
+  # +0.001 ns at sign-off and -0.011 ns in flat timing on clean-4, behind
+  # weak gates that drive long wires. Hold comes last.
   try_repair repair_design -slew_margin 10 -cap_margin 10
+  try_repair repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  try_repair repair_timing -hold -hold_margin 0.06 -max_buffer_percent 5
 } else {
   # At the top, setup repair crashed in its first pass (signal 11 in
   # repairSetup, top-eco-1), on a reset net of weak buffers with 1.6 ns

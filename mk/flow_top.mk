@@ -109,7 +109,8 @@ $(TOP)/9_1_eco_slow.spef $(TOP)/9_1_eco_fast.spef: $(TOP)/9_1_eco.odb ;
 # The later passes run in sessions of their own, each on the wires that the
 # pass before left: routing after an extraction in the same session stops
 # with DRT-1010. The second pass repairs hold in mode shift, with its
-# constraints; the third repairs hold, then slew, capacitance and fanout.
+# constraints; the third repairs slew, capacitance and fanout, then setup
+# by sizing, then hold.
 $(TOP)/9_2_shift.odb: $(TOP)/9_1_eco.odb $(TOP)/9_1_eco_slow.spef $(TOP)/9_1_eco_fast.spef flow/eco.tcl flow/report_corners.tcl $(TOP_COMMON)
 	$(call top_stage,flow/eco.tcl,slow fast,1,constraints/nce_top.shift.sdc,ECO_PASS=shift)
 	grep -E "^(timing|eco:|Design area|instances|\[INFO DRT-0199\])" $(TOP)/logs/9_2_shift.log
