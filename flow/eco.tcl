@@ -7,6 +7,13 @@ set stage_name [file rootname [file tail $::env(STAGE_OUT)]]
 set spef_root $::env(BUILD_DIR)/$stage_name
 
 # TIMING ON THE ROUTED WIRES
+# The later passes estimate every net from its placement first, so that
+# a net that their repairs make or change is judged by its Steiner tree;
+# the extracted wires then replace the estimates of all the others.
+set eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : "timing"}]
+if {$eco_pass ne "timing"} {
+  estimate_parasitics -placement
+}
 read_corner_parasitics [file rootname $::env(STAGE_IN)]
 report_corners ${stage_name}_start
 
@@ -41,27 +48,98 @@ set before [net_signatures $block]
 # which repairs slew, capacitance and fanout, then setup by sizing, then
 # hold, so that no repair comes after it but antenna diodes.
 #
-# The resizer stopped with RSZ-0074 ("failed to build tree from global
-# routes") on nets whose stored routing guides no longer reach all their
-# pins once a pass has added antenna diodes and rerouted: in clean-4 it
-# stopped the second pass's repair_design at its first net, so that eight
-# slews and eight loads reached sign-off. The global router, run in full on
-# a routed database, routes none of the routed nets and leaves the
-# incremental router without those guides; the resizer then judges the
-# nets by their extracted wires and rebuffers them on Steiner trees, and
-# the incremental router routes afresh each net that the repairs change
-# (exp9: no RSZ-0074, 87 nets repaired on the database of clean-4's first
-# pass, which had stopped at the first). The later passes start so.
-# A repair that still stops is reported, and the stage goes on with the
-# changes made until then.
+# In clean-4 the second pass's repair_design stopped with RSZ-0074
+# ("failed to build tree from global routes") at its first net, a
+# three-pin net within two routing cells (request_address[84]), so that
+# eight slews and eight loads reached sign-off. The resizer builds a net
+# from its stored routing guides only when the session's parasitics come
+# from the global router; with placement estimates under the extracted
+# wires (above) it uses Steiner trees, and none of the later passes' runs
+# stopped (exp9). A repair that still stops is reported, and the stage
+# goes on with the changes made until then.
+# DRIVER UPSIZING
+# Each pin over its slew or capacitance limit at either corner, on the
+# extracted wires, names its net's driver. The driver takes the next drive
+# of its function that the library has (sg13g2_NAME_1 to _2, _4, _8 or
+# _16); one that has none (xor2, xnor2 and o21ai come in drive 1 only) gets
+# an sg13g2_buf_4 after it, which takes the net's loads. A driver fixed in
+# place is released, so that legalisation may move it by the sites that it
+# grows. The masters are swapped in the database, outside the resizer, so
+# every net is estimated again and the extracted wires read again after
+# it. The report lists each change.
+proc upsize_violating_drivers {report} {
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set handle [open $report a]
+  puts $handle "\nupsizing"
+  set drivers {}
+  foreach {- name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} $text] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "upsizing: pin $name not found"
+    }
+    set driver ""
+    if {[$pin is_driver]} {
+      set driver $pin
+    } else {
+      set iterator [[$pin net] pin_iterator]
+      while {[$iterator has_next]} {
+        set other [$iterator next]
+        if {[$other is_driver]} { set driver $other }
+      }
+      $iterator finish
+    }
+    if {$driver eq ""} {
+      puts $handle "$name: no driver found"
+      continue
+    }
+    if {[lsearch -exact $drivers $driver] < 0} {
+      lappend drivers $driver
+    }
+  }
+  set swaps {}
+  set buffered 0
+  foreach driver $drivers {
+    set inst [sta::sta_to_db_inst [$driver instance]]
+    set master [[$inst getMaster] getName]
+    set bigger ""
+    if {[regexp {^(.*)_([0-9]+)$} $master -> function drive]} {
+      foreach candidate {2 4 8 16} {
+        if {$candidate <= $drive} continue
+        set found [[ord::get_db] findMaster ${function}_$candidate]
+        if {$found ne "NULL"} {
+          set bigger $found
+          break
+        }
+      }
+    }
+    if {$bigger ne ""} {
+      lappend swaps $inst $bigger
+    } else {
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [$driver net] -buffer_name eco_slew_buffer -net_name eco_slew_net
+      incr buffered
+      puts $handle "[$inst getName] ($master): no larger drive, sg13g2_buf_4 inserted after it"
+    }
+  }
+  foreach {inst bigger} $swaps {
+    puts $handle "[$inst getName]: [[$inst getMaster] getName] to [$bigger getName]"
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+    }
+    $inst swapMaster $bigger
+  }
+  close $handle
+  estimate_parasitics -placement
+  read_corner_parasitics [file rootname $::env(STAGE_IN)]
+  puts "eco: [expr {[llength $swaps] / 2}] drivers over a slew or capacitance limit upsized, $buffered buffered (report $report)"
+}
+
 proc try_repair {args} {
   if {[catch {uplevel 1 $args} message]} {
     puts "eco: [lindex $args 0] stopped: $message"
   }
-}
-set eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : "timing"}]
-if {$eco_pass ne "timing"} {
-  global_route
 }
 global_route -start_incremental
 if {$eco_pass eq "shift"} {
@@ -77,15 +155,18 @@ if {$eco_pass eq "shift"} {
   try_repair repair_timing -hold -hold_margin 0.06 -max_buffer_percent 5
 } elseif {$eco_pass eq "final"} {
   # FINAL PASS
-  # Slew, capacitance and fanout first: after a hold repair the resizer
-  # rebuilt nets from the stored guides and stopped with RSZ-0074 even so
-  # (exp9, on the shift pass's database), while first in the session it
-  # repaired 87 nets. Setup is then recovered by sizing alone, since the
-  # nets that a buffer would make have no estimate in this session: the
-  # launch registers of the activation buffer (gen_launch data_q) ended at
-  # +0.001 ns at sign-off and -0.011 ns in flat timing on clean-4, behind
-  # weak gates that drive long wires. Hold comes last.
-  try_repair repair_design -slew_margin 10 -cap_margin 10
+  # The slews and loads that reached sign-off in clean-4 lie on routed
+  # wires longer than the Steiner tree that repair_design judges a net by:
+  # on this pass's database it inserted 61 buffers in 87 nets, most for
+  # fanout that the antenna diodes make (which sign-off does not count),
+  # left the worst slew (2.69 ns at fill_last_q[6]/D) as it was, and cost
+  # 0.62 ns of setup (exp9). Here each driver whose pin breaks the slew or
+  # capacitance limit on the extracted wires is upsized instead, to the
+  # next drive of its function. Setup is then recovered by sizing alone, to
+  # 0.1 ns: the activation buffer's launch registers (gen_launch data_q)
+  # ended at +0.001 ns at sign-off and -0.011 ns in flat timing on clean-4,
+  # behind weak gates that drive long wires. Hold comes last.
+  upsize_violating_drivers $reports/${stage_name}_upsized.rpt
   try_repair repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
   try_repair repair_timing -hold -hold_margin 0.06 -max_buffer_percent 5
 } else {
