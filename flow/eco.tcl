@@ -57,28 +57,37 @@ set before [net_signatures $block]
 # wires (above) it uses Steiner trees, and none of the later passes' runs
 # stopped (exp9). A repair that still stops is reported, and the stage
 # goes on with the changes made until then.
+
 # DRIVER UPSIZING
-# Each pin over its slew or capacitance limit at either corner, on the
-# extracted wires, names its net's driver. The driver takes the next drive
-# of its function that the library has (sg13g2_NAME_1 to _2, _4, _8 or
-# _16); one that has none (xor2, xnor2 and o21ai come in drive 1 only) gets
+# Each pin over its slew or capacitance limit at either corner, or within
+# 5% of it, on the extracted wires, names its net's driver: sign-off's own
+# extraction read one capture register's load at 300.8 fF against 300
+# where this pass had seen it within the limit (top-eco-10). Pins on clock
+# nets are left to the tree. The driver takes the next drive of its
+# function that the library has (sg13g2_NAME_1 to _2, _4, _8 or _16); one
+# that has none (xor2, xnor2 and o21ai come in drive 1 only) gets
 # an sg13g2_buf_4 after it, which takes the net's loads. A driver fixed in
 # place is released, so that legalisation may move it by the sites that it
 # grows. The masters are swapped in the database, outside the resizer, so
 # every net is estimated again and the extracted wires read again after
 # it. The report lists each change.
 proc upsize_violating_drivers {report} {
-  report_check_types -max_slew -max_capacitance -violators > $report
+  report_check_types -max_slew -max_capacitance -max_count 500 > $report
   set handle [open $report]
   set text [read $handle]
   close $handle
   set handle [open $report a]
   puts $handle "\nupsizing"
   set drivers {}
-  foreach {- name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} $text] {
+  foreach {- name limit value slack} [regexp -all -inline -line {^(\S+)\s+(\S+)\s+(\S+)\s+(-?[0-9.]+) \((?:VIOLATED|MET)\)$} $text] {
+    if {$slack >= 0.05 * $limit} continue
     set pin [sta::find_pin $name]
     if {$pin eq "NULL" || $pin eq ""} {
       error "upsizing: pin $name not found"
+    }
+    if {[[sta::sta_to_db_net [$pin net]] getSigType] eq "CLOCK"} {
+      puts $handle "$name: on a clock net, kept"
+      continue
     }
     set driver ""
     if {[$pin is_driver]} {
@@ -162,12 +171,14 @@ if {$eco_pass eq "shift"} {
   # left the worst slew (2.69 ns at fill_last_q[6]/D) as it was, and cost
   # 0.62 ns of setup (exp9). Here each driver whose pin breaks the slew or
   # capacitance limit on the extracted wires is upsized instead, to the
-  # next drive of its function. Setup is then recovered by sizing alone, to
-  # 0.1 ns: the activation buffer's launch registers (gen_launch data_q)
-  # ended at +0.001 ns at sign-off and -0.011 ns in flat timing on clean-4,
-  # behind weak gates that drive long wires. Hold comes last.
+  # next drive of its function. Setup is then repaired to 0.15 ns, with the
+  # new nets estimated from their placement: the activation buffer's launch
+  # registers (gen_launch data_q) ended at +0.001 ns at sign-off and
+  # -0.011 ns in flat timing on clean-4, and with sizing alone to 0.1 ns
+  # the nets routed again took pair_step_q[14] to -0.054 ns (top-eco-10),
+  # behind an xor2 of drive 1 on 102 fF of wire. Hold comes last.
   upsize_violating_drivers $reports/${stage_name}_upsized.rpt
-  try_repair repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  try_repair repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal
   try_repair repair_timing -hold -hold_margin 0.06 -max_buffer_percent 5
 } else {
   # At the top, setup repair crashed in its first pass (signal 11 in
@@ -213,6 +224,55 @@ global_route -end_incremental {*}[expr {$top_routing_layer eq "TopMetal1" ? {-al
 # through ten routing passes (top-eco-3). The rounds stop while the router
 # reports violations, since each round would reroute on top of them. A net
 # still left is listed in the report, and sign-off's antenna check judges it.
+#
+# A net over the ratio in two rounds running is split instead: each of its
+# pins over the ratio gets an sg13g2_buf_2 in front of it, and the net and
+# the new ones are routed again. net16236, an sg13g2_buf_1 driving 386 um
+# to seven sinks with a 256 um Metal2 branch to _29458_/A2, kept its
+# violation through six rounds of every pass in clean-4 and top-eco-10, with
+# twelve diodes on it that the router joined elsewhere; split so, it came
+# out clean with no routing violation (eco-test-9). The repair may put in
+# no jumper after detailed routing (eco-test-8).
+proc antenna_pins {report} {
+  set handle [open $report]
+  set found {}
+  set net ""
+  set pin ""
+  foreach line [split [read $handle] "\n"] {
+    regexp {^Net: (\S+)} $line -> net
+    regexp {^\s*Pin:\s+(\S+)} $line -> pin
+    if {[string match "*(VIOLATED)*" $line] && ![dict exists $found $net $pin]} {
+      dict set found $net $pin 1
+    }
+  }
+  close $handle
+  return $found
+}
+proc split_antenna_nets {nets} {
+  global block
+  global_route -start_incremental
+  set touched {}
+  dict for {net pins} $nets {
+    foreach name [dict keys $pins] {
+      set pin [sta::find_pin [string map {\\ {}} $name]]
+      if {$pin eq "NULL" || $pin eq ""} {
+        error "antenna split: pin $name not found"
+      }
+      insert_buffer -buffer_cell sg13g2_buf_2 -net [$pin net] -load_pins [list $pin] -buffer_name antenna_split -net_name antenna_split_net
+      puts "eco: antenna split at $name on $net"
+    }
+    lappend touched $net
+  }
+  detailed_placement
+  foreach db_net [$block getNets] {
+    set name [$db_net getName]
+    if {($name in $touched || [string match antenna_split_net* $name]) && [$db_net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$db_net getWire]
+    }
+  }
+  global_route -end_incremental {*}[expr {$::top_routing_layer eq "TopMetal1" ? {-allow_congestion} : {}}]
+}
+
 set drc_report $reports/${stage_name}_drc.rpt
 set route_args [list -output_drc $drc_report -verbose 1]
 if {$top_routing_layer eq "TopMetal1"} {
@@ -226,12 +286,20 @@ proc routing_violations {report} {
 }
 detailed_route {*}$route_args
 set antenna_report $reports/${stage_name}_antennas.rpt
+set previous {}
 for {set round 1} {$round <= 6} {incr round} {
   set violations [check_antennas -report_file $antenna_report]
   set drc_left [routing_violations $drc_report]
   puts "eco: antenna round $round, $violations nets over the ratio, $drc_left routing violations"
   if {$violations == 0 || $drc_left > 0} break
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -diode_only
+  set current [antenna_pins $antenna_report]
+  set again [dict filter $current script {net pins} {dict exists $previous $net}]
+  if {[dict size $again]} {
+    split_antenna_nets $again
+  } else {
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -diode_only
+  }
+  set previous $current
   detailed_route {*}$route_args
 }
 puts "eco: [check_antennas -report_file $antenna_report] antenna nets and [routing_violations $drc_report] routing violations left"
