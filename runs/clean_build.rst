@@ -20,7 +20,10 @@ Attempts
   but the record, whose setup slack and wire length had moved) and was
   stopped at the top's tree stage when top-eco-5 showed that the second ECO
   pass would stop with RSZ-0074.
-- clean-4 (a73b74e) is the release build.
+- clean-4 (a73b74e) is the build of release 1.0.
+- clean-5 (3b0a671) was stopped in the partition's sign-off, when top-eco-9
+  showed that its final ECO pass would cost 1.2 ns of setup.
+- clean-6 (e881ed9) is the build of release 1.1.
 
 clean-4
 -------

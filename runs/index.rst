@@ -731,6 +731,141 @@ table.
      - 
      - 
      - 56.3%
+   * - top-rec-1
+     - ``nce_top``
+     - clean-4's layout, ``--only size,slack,goals --record``
+     - +0.001
+     - 
+     - -0.102 (shift)
+     - 
+     - 
+     - 
+   * - top-rec-2
+     - ``nce_top``
+     - clean-4's layout, ``--only placement,goals --record`` (aspect ratio)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 76.3%
+   * - part-signoff-8
+     - ``nce_part``
+     - clean-4's partition, whole sign-off (exp9): SIGNOFF PASS
+     - +0.125
+     - 0
+     - +0.027
+     - 
+     - DRC and LVS clean
+     - 56.3%
+   * - eco-test-1 to eco-test-7
+     - ``nce_top``
+     - repair sessions without routing on clean-4's first ECO pass and on top-eco-7 (RSZ-0074, estimates, driver upsizing)
+     - 
+     - 
+     - 
+     - 
+     - see record
+     - 
+   * - top-eco-7
+     - ``nce_top``
+     - shift-mode hold pass on clean-4's first ECO pass (exp9)
+     - 
+     - 
+     - +0.016 (shift, fast)
+     - 
+     - 0 router violations, 1 antenna net
+     - 
+   * - top-eco-8
+     - ``nce_top``
+     - final pass, hold repair first: stopped with RSZ-0074
+     - 
+     - 
+     - 
+     - 
+     - see record
+     - 
+   * - top-eco-9
+     - ``nce_top``
+     - final pass, repair_design first with no estimate for new nets
+     - -1.175
+     - -138.1
+     - +0.043
+     - 
+     - 0 router violations, 0 antenna nets
+     - 
+   * - top-eco-10
+     - ``nce_top``
+     - shift pass and final pass at e881ed9 (exp9), driver upsizing, sizing to 0.1 ns
+     - -0.054
+     - -0.094
+     - +0.028
+     - 
+     - 0 router violations, 1 antenna net
+     - 
+   * - clean-5
+     - both
+     - ``make signoff`` at 3b0a671, stopped in the partition's sign-off once top-eco-9 showed its final pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - eco-test-8 and eco-test-9
+     - ``nce_top``
+     - antenna repair with jumpers alone, and the split of the net left, on top-eco-10's final database
+     - 
+     - 
+     - 
+     - 
+     - eco-test-9: 0 antenna nets, 0 router violations
+     - 
+   * - top-eco-11
+     - ``nce_top``
+     - final pass with setup repair by buffers and sizing to 0.15 ns (exp10)
+     - +0.020
+     - 0
+     - +0.028
+     - 
+     - 0 router violations, 1 antenna net
+     - 
+   * - top-eco-12
+     - ``nce_top``
+     - final pass after the release: buffers, 5% margin on slew and load, antenna split (exp11)
+     - TE12WNS
+     - TE12TNS
+     - TE12HOLD
+     - 
+     - TE12DRC
+     - 
+   * - clean-6
+     - both
+     - ``make signoff`` at e881ed9, the release build of release 1.1: partition SIGNOFF PASS, top CLEAN6VERDICT
+     - partition +0.125, top -0.054
+     - top -0.094
+     - partition +0.027, top +0.021
+     - none
+     - 0 router violations, DRC and LVS clean
+     - partition 56.3%, top 76.3%
+   * - part-release-1
+     - ``nce_part``
+     - clean-6's partition, ``--release``: SIGNOFF PASS
+     - +0.125
+     - 0
+     - +0.027
+     - 
+     - DRC and LVS clean
+     - 56.3%
+   * - top-release-1
+     - ``nce_top``
+     - exp9's top (equal to clean-6's), ``--release``: SIGNOFF FAIL (mutants by the main bench, antenna, setup, one load, stale pending rows)
+     - -0.054
+     - -0.094
+     - +0.021
+     - 
+     - 0 router violations, DRC and LVS clean
+     - 76.3%
 
 Records
 -------
@@ -749,4 +884,5 @@ Records
 - ``top_timing_compare.rst``: timing-compare-1, why the flow, the sign-off and flat timing disagree on the top's hold, the flat script's fix and the ECO's hold margin
 - ``handoff_views.rst``: views-1 and views-2, the top's abstract and timing views, the SPEF of each corner, the view checks and their bad inputs
 - ``top_closure_classes.rst``: top-place-11 to top-eco-6 and part-route-1, the top's misses of top-signoff-1 class by class
-- ``clean_build.rst``: clean-1 to clean-4, the release build from a fresh clone
+- ``clean_build.rst``: clean-1 to clean-6, the release builds from a fresh clone
+- ``top_eco_passes.rst``: eco-test-1 to eco-test-9 and top-eco-7 to top-eco-12, the shift-mode hold pass, RSZ-0074 and the final pass's slew and load repair
