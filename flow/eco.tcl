@@ -180,6 +180,14 @@ if {$eco_pass eq "shift"} {
   upsize_violating_drivers $reports/${stage_name}_upsized.rpt
   try_repair repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal
   try_repair repair_timing -hold -hold_margin 0.06 -max_buffer_percent 5
+} elseif {$eco_pass eq "electrical"} {
+  # ELECTRICAL PASS
+  # The final pass's own antenna rounds come after its upsizing, and in
+  # top-eco-12 a diode that they added took one net 0.012 ns over the slew
+  # limit. This pass reads the final pass's extraction and upsizes again;
+  # with nothing over or near a limit it changes nothing, and its routing
+  # keeps every wire.
+  upsize_violating_drivers $reports/${stage_name}_upsized.rpt
 } else {
   # At the top, setup repair crashed in its first pass (signal 11 in
   # repairSetup, top-eco-1), on a reset net of weak buffers with 1.6 ns

@@ -121,7 +121,15 @@ $(TOP)/9_3_repair.odb: $(TOP)/9_2_shift.odb $(TOP)/9_2_shift_slow.spef $(TOP)/9_
 	$(call top_stage,flow/eco.tcl,slow fast,1,,ECO_PASS=final)
 	grep -E "^(timing|eco:|Design area|instances|\[INFO DRT-0199\])" $(TOP)/logs/9_3_repair.log
 
-$(TOP)/final.odb: $(TOP)/9_3_repair.odb flow/final.tcl flow/report_corners.tcl $(TOP_COMMON)
+$(TOP)/9_3_repair_slow.spef $(TOP)/9_3_repair_fast.spef: $(TOP)/9_3_repair.odb ;
+
+# The fourth pass mends the slews and loads that the third pass's antenna
+# diodes make.
+$(TOP)/9_4_electrical.odb: $(TOP)/9_3_repair.odb $(TOP)/9_3_repair_slow.spef $(TOP)/9_3_repair_fast.spef flow/eco.tcl flow/report_corners.tcl $(TOP_COMMON)
+	$(call top_stage,flow/eco.tcl,slow fast,1,,ECO_PASS=electrical)
+	grep -E "^(timing|eco:|Design area|instances|\[INFO DRT-0199\])" $(TOP)/logs/9_4_electrical.log
+
+$(TOP)/final.odb: $(TOP)/9_4_electrical.odb flow/final.tcl flow/report_corners.tcl $(TOP_COMMON)
 	$(call top_stage,flow/final.tcl,slow fast,1)
 	grep -E "^(timing|Design area|instances)" $(TOP)/logs/final.log
 
