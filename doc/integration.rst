@@ -113,7 +113,7 @@ registers' own mean arrival.
      - 303 to 306
 
 The lengths are those of the scan shift simulation on the final databases
-of clean-4. A pattern takes as many shift cycles as
+of clean-6. A pattern takes as many shift cycles as
 the longest chain has flops.
 
 Power

@@ -25,6 +25,123 @@ Attempts
   showed that its final ECO pass would cost 1.2 ns of setup.
 - clean-6 (e881ed9) is the build of release 1.1.
 
+clean-6
+-------
+
+``make signoff`` at commit e881ed9, started at 23:27 on a fresh clone with
+an empty build folder, beside a copy of the locked limits. The flow before
+the top's ECO is that of clean-4, and its stage logs repeat clean-4's
+figures line for line (tree stage, first ECO pass). The experiments of
+runs/top_eco_passes.rst ran beside it, so it shared the 15 cores with one
+or two other eight-thread runs for most of its length.
+
+Partition, from the sign-off's report:
+
+::
+
+    PASS  antenna      1 of 1 items passed, 38 s
+    PASS  electrical   19 of 19 items passed, 83 s
+    PASS  slack        42 of 42 items passed, 84 s
+    PASS  routing      6 of 6 items passed, 215 s
+    PASS  ir           2 of 2 items passed, 315 s
+    PASS  lvs          11 of 11 items passed, 318 s
+    PASS  mutants      2 of 2 items passed, 362 s
+    PASS  drc          3 of 3 items passed, 829 s
+    PASS  faults       2 of 2 items passed, 4 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS nce_part: 31 passed; not applicable: frozen, rebuilt, levels
+
+Setup +0.125 ns, hold +0.027 ns (fast), IR drop 0.08%, DRC and LVS clean,
+no antenna, 16,332 synthesized and 20,553 placed cells, 56.3%, 25.7 mW: the
+figures of clean-4, which part-signoff-7 recorded. ``signoff run
+signoff/nce_part.toml --release`` on the same build (part-release-1) also
+ended ``SIGNOFF PASS nce_part: 31 passed``.
+
+Top, flow (stage logs of clean-6; the stages up to the first ECO pass
+print clean-4's lines):
+
+::
+
+    capture registers: 272 placed and fixed, farthest 49.3 um from its pin
+    apb clock: 22 stages, mean arrival slow 3.453 / fast 1.622 ns, clk_i slow 3.392 / fast 1.628 ns
+    timing 9_1_eco slow: setup wns 0.000 tns 0.000, worst 0.001, hold wns 0.000 tns 0.000, worst 0.127
+    timing 9_2_shift_start fast: setup wns 0.000 tns 0.000, worst 18.422, hold wns -0.105 tns -0.105, worst -0.105
+    [INFO RSZ-0032] Inserted 36 hold buffers.
+    eco: 236 nets routed again
+    eco: 1 antenna nets and 0 routing violations left
+    timing 9_2_shift fast: setup wns 0.000 tns 0.000, worst 18.422, hold wns 0.000 tns 0.000, worst 0.016
+    eco: 9 drivers over a slew or capacitance limit upsized, 3 buffered (report build/nce_top/reports/9_3_repair_upsized.rpt)
+    eco: 1 antenna nets and 0 routing violations left
+    timing final slow: setup wns -0.054 tns -0.094, worst -0.054, hold wns 0.000 tns 0.000, worst 0.141
+    timing final fast: setup wns 0.000 tns 0.000, worst 1.950, hold wns 0.000 tns 0.000, worst 0.028
+
+The top's final netlist and DEF of both levels are byte for byte those of
+top-eco-10 (exp9), which was run from clean-4's first ECO pass with the same
+flow: the build repeats at eight threads. The shift pass ran its six
+antenna rounds on the one net that stayed, and so did the final pass.
+
+Top, sign-off (``make signoff``'s own run):
+
+::
+
+    OPEN  antenna      0 of 1 items passed, 103 s
+    FAIL  electrical   17 of 20 items passed, 179 s
+    FAIL  slack        35 of 37 items passed, 181 s
+    PASS  clocks       16 of 16 items passed, 353 s
+    PASS  routing      6 of 6 items passed, 716 s
+    PASS  ir           2 of 2 items passed, 758 s
+    PASS  mutants      2 of 2 items passed, 974 s
+    PASS  lvs          12 of 12 items passed, 1012 s
+    PASS  drc          3 of 3 items passed, 2425 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    FAIL  record       18 of 19 items passed, 0 s
+    SIGNOFF FAIL nce_top (not signed off): 27 passed; failed: slack, electrical, record; open: antenna; not applicable: frozen, rebuilt, faults
+            fail setup/func/slow_1p08V_125C: -0.053981 ns (at least 0), out_groups[2]$_DFF_PN0_/Q to pair_step_q[14]$_DFF_PN0_/D; 2 of 11348 endpoints miss, by 0.09437 ns in all
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_abuf.gen_capture[1].low_q[22]$_DFF_P_/Q 300.8 fF (at most 300)
+            fail pending/hold/shift/*: nothing fails under the pending row nce_top:slack:hold/shift/*: remove the row
+            fail pending/slew/*: nothing fails under the pending row nce_top:electrical:slew/*: remove the row
+            fail pending/*: nothing fails under the pending row nce_top:record:*: remove the row
+
+Three real misses are left: setup at two endpoints (-0.054 ns), one
+capture register's load (300.8 fF against 300, which the capacitance row
+of clean-4 still covered) and the antenna net (open under its row). The
+other three failures are pending rows of clean-4 whose items clean-6 closed:
+shift-mode hold (+0.021 ns at the fast corner), slew, and the record, whose
+figures all lay within their bounds of the figures recorded from clean-4.
+Those rows are gone, and rows for the setup and load misses are in. An
+``--only antenna,slack,electrical`` run on clean-6's files with the new
+list (verify-1) gave OPEN on all three. Hold +0.021 ns (fast) in both
+modes, IR drop 0.20%, DRC and LVS clean, 37,769 synthesized and 49,815
+placed cells, 76.3%, 139.4 mW.
+
+``signoff run signoff/nce_top.toml --release`` ran on exp9's top, whose
+final netlist and DEF equal clean-6's byte for byte (top-release-1): it
+ended ``SIGNOFF FAIL nce_top (not signed off): 26 passed; failed: mutants,
+antenna, slack, electrical, record``, the same items and the mutant bar of
+the main bench alone (runs/mutants.rst).
+
+The project's checks and the end of ``make signoff``:
+
+::
+
+    xprop: PASS
+    scan shift: PASS 8 chains, 1006 shifts
+    scan shift: PASS 40 chains, 2014 shifts
+    flat timing nce_top func slow: FAIL (1)
+    flat timing nce_top shift slow: PASS
+    flat timing nce_top func fast: PASS
+    flat timing nce_top shift fast: PASS
+    targets: PASS (0 missed)
+    withdrawn check: 8 files clean of RM_IHPSG13_1P_1024x64_c2_bm_bist
+    make signoff: 10 passed, 2 failed, 246 minutes
+
+Flat timing fails on the sign-off's setup miss (-0.054 ns at the slow
+corner); the shift-mode scan-input hold misses of clean-4 are gone. The two
+failed steps are the top's sign-off and flat timing. The targets report
+found the top's IR drop this time (0.08 + 0.20 = 0.28%).
+
+
 clean-4
 -------
 

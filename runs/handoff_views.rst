@@ -183,3 +183,36 @@ Not checked
   written.
 - Both levels are not signed off (top-signoff-3), and these views are of
   that layout.
+
+make handoff on clean-6 (views-3)
+---------------------------------
+
+``make handoff`` in clean-6's own build folder, after its top's final stage,
+while its top's sign-off ran. The abstracts of both levels and the top's
+timing views passed; the partition's three timing views failed:
+
+::
+
+    abstract nce_part: PASS outline 1150.08 x 1171.8 um, 284 signal pins on ['Metal3', 'Metal5'], supply pins ['VDD', 'VSS'] on ['TopMetal1'], ...
+    timing view nce_part slow: FAIL (216) 918 arcs compared within 5 ps; largest differences: clock_to_output +17.8 ps at scan_out_o[5], clock_tree_max +0.0 ps at clk_i, clock_tree_min +0.0 ps at clk_i, hold +0.0 ps at act_data_i[10], setup +0.0 ps at load_data_i[58]
+    timing view nce_part typ: FAIL (216) 918 arcs compared within 5 ps; largest differences: clock_to_output +11.0 ps at scan_out_o[1], ...
+    timing view nce_part fast: FAIL (216) 918 arcs compared within 5 ps; largest differences: clock_to_output +7.6 ps at scan_out_o[1], ...
+    abstract nce_top: PASS outline 3624.48 x 2555.28 um, 348 signal pins on ['Metal2', 'Metal3', 'Metal5'], supply pins ['VDD', 'VSS'] on ['TopMetal2'], ...
+    timing view nce_top slow: PASS 1027 arcs compared within 5 ps; largest differences: clock_to_output +0.1 ps at scan_out_o[5], ...
+
+The 216 arcs over 5 ps are clock-to-output arcs of the partition's outputs
+(``drn_data_o``, ``scan_out_o`` and others), 12 to 18 ps later in the view
+than in the netlist's timing at the slow corner; setup, hold and the clock
+tree agree within 0.1 ps. In views-2 every arc had agreed within 0.1 ps.
+The partition's views are written in OpenROAD from the final database with
+the flow's own extraction; the reference reads the hand-off SPEF, unsets
+the derates and sets the outputs' load to 0. Writing the typical view again
+from clean-6's partition with the derates unset, and then also with the
+outputs' load at 0 (view-test-1), left the largest difference at 11.0 ps,
+so neither is the cause; the extraction was not compared, and the cause is
+not known. The view is later than the
+netlist on these arcs, so a top timed by it is pessimistic on setup and
+optimistic on hold by up to 7.6 ps at the fast corner; flat timing, which
+reads the netlists, met hold by 0.021 ns at the fast corner. Since the check
+failed, ``make handoff`` stopped before its manifest, so clean-6 has no
+complete hand-off folder.

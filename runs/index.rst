@@ -833,21 +833,39 @@ table.
    * - top-eco-12
      - ``nce_top``
      - final pass after the release: buffers, 5% margin on slew and load, antenna split (exp11)
-     - TE12WNS
-     - TE12TNS
-     - TE12HOLD
+     - +0.054
+     - 0
+     - +0.021
      - 
-     - TE12DRC
+     - 0 router violations, 0 antenna nets, 3 slew pins (2.519 ns)
+     - 
+   * - top-eco-13
+     - ``nce_top``
+     - fourth ECO pass (upsizing after the final pass's antenna rounds) on top-eco-12 (exp12); antenna, slack, electrical, routing and placement pass
+     - +0.060
+     - 0
+     - +0.021
+     - 
+     - 0 router violations, 0 antenna nets
      - 
    * - clean-6
      - both
-     - ``make signoff`` at e881ed9, the release build of release 1.1: partition SIGNOFF PASS, top CLEAN6VERDICT
+     - ``make signoff`` at e881ed9, the release build of release 1.1: partition SIGNOFF PASS, top SIGNOFF FAIL (setup, one load, stale pending rows; antenna open)
      - partition +0.125, top -0.054
      - top -0.094
      - partition +0.027, top +0.021
      - none
      - 0 router violations, DRC and LVS clean
      - partition 56.3%, top 76.3%
+   * - verify-1
+     - ``nce_top``
+     - clean-6's files, ``--only antenna,slack,electrical`` with the new pending list: OPEN on all three
+     - -0.054
+     - -0.094
+     - +0.021
+     - 
+     - 
+     - 
    * - part-release-1
      - ``nce_part``
      - clean-6's partition, ``--release``: SIGNOFF PASS
@@ -866,6 +884,15 @@ table.
      - 
      - 0 router violations, DRC and LVS clean
      - 76.3%
+   * - views-3
+     - both
+     - ``make handoff`` on clean-6: abstracts and the top's timing views pass, the partition's timing views fail (216 clock-to-output arcs up to 17.8 ps over)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -882,7 +909,7 @@ Records
 - ``clip_flag.rst``: bench-3, bench-4 and clip-fault-1 to clip-fault-3, the clip-flag flip and its case
 - ``core_reset_timing.rst``: top-reset-sta-1, the core reset's paths into the L1 output registers
 - ``top_timing_compare.rst``: timing-compare-1, why the flow, the sign-off and flat timing disagree on the top's hold, the flat script's fix and the ECO's hold margin
-- ``handoff_views.rst``: views-1 and views-2, the top's abstract and timing views, the SPEF of each corner, the view checks and their bad inputs
+- ``handoff_views.rst``: views-1 to views-3, the top's abstract and timing views, the SPEF of each corner, the view checks and their bad inputs
 - ``top_closure_classes.rst``: top-place-11 to top-eco-6 and part-route-1, the top's misses of top-signoff-1 class by class
 - ``clean_build.rst``: clean-1 to clean-6, the release builds from a fresh clone
-- ``top_eco_passes.rst``: eco-test-1 to eco-test-9 and top-eco-7 to top-eco-12, the shift-mode hold pass, RSZ-0074 and the final pass's slew and load repair
+- ``top_eco_passes.rst``: eco-test-1 to eco-test-9 and top-eco-7 to top-eco-13, the shift-mode hold pass, RSZ-0074 and the final pass's slew and load repair

@@ -175,3 +175,35 @@ is on the clip flags. The release's mutant check therefore still fails on the
 draw over all modules (22 of 30 against 26), and no test of the main bench
 can close it while the voters mask one copy's faults and the proofs of no
 effect do not finish.
+
+Release run (top-release-1)
+---------------------------
+
+``signoff run signoff/nce_top.toml --release`` on exp9's top, whose final
+netlist and DEF equal clean-6's, counted the main bench alone:
+
+::
+
+    FAIL  mutants      1 of 2 items passed, 2633 s
+            fail all: 73.333 % (at least 85), 22 of 30 caught (0 others proved equivalent)
+
+The control draw passed (16 of 20, bar 14). The eight survivors of the draw
+over all modules, each with why the main bench does not show it:
+
+- 3 and 28: a voter's select-mux pin stuck (``u_issue_voter`` bit 27 at
+  ``u_agu2.issue``, ``u_stream_voter2`` bit 178 at ``u_stream0.state_o``):
+  one copy's value at one voter input, which the other two copies outvote;
+- 6, 15 and 26: inside one copy of a voted controller
+  (``u_stream2.current[124]`` stuck at 0, ``u_agu0.last_tile`` stuck at 1,
+  ``u_stream0.granted`` inverted): the voters mask one copy at every port;
+  the second bench, which holds one copy at a constant, is not counted at a
+  release;
+- 8 and 10: a weight buffer SRAM's enable stuck at 1 (``u_part2``'s
+  ``write_high`` into ``u_sram_high.req_i``, ``u_part3``'s check SRAM's
+  ``A_MEN``), which adds reads whose data no capture register takes;
+- 17: the test enable of a weight row's shadow clock gate stuck at 1 in
+  ``u_part2``, whose extra loads are overwritten before the copy into the
+  active registers.
+
+No directed case was added for them in this session. The partition's
+release run (part-release-1) passed its mutant check.

@@ -1,7 +1,7 @@
 ECO passes after routing
 ========================
 
-Runs eco-test-1 to eco-test-9 and top-eco-7 to top-eco-12, on the top's
+Runs eco-test-1 to eco-test-9 and top-eco-7 to top-eco-13, on the top's
 databases of clean-4 (runs/clean_build.rst), from commit 2053f9d on. Each
 starts from clean-4's first ECO pass (``9_1_eco.odb`` and its extraction),
 which the flow before it reproduces unchanged. clean-4's top missed its
@@ -169,4 +169,64 @@ flow:
   0 routing violations after one detailed route (555 s).
 
 top-eco-12 (exp11) is the final pass with all three, on top-eco-10's shift
-pass, then the final stage and sign-off: TOPECO12.
+pass, then the final stage and ``signoff run signoff/nce_top.toml --only
+antenna,slack,electrical`` with an empty pending list:
+
+::
+
+    eco: 21 drivers over a slew or capacitance limit upsized, 5 buffered (report build/nce_top/reports/9_3_repair_upsized.rpt)
+    eco: antenna round 1, 6 nets over the ratio, 0 routing violations
+    eco: antenna round 2, 1 nets over the ratio, 0 routing violations
+    eco: antenna split at _29458_/A2 on net16236
+    eco: antenna round 3, 1 nets over the ratio, 0 routing violations
+    eco: antenna round 4, 0 nets over the ratio, 0 routing violations
+    timing 9_3_repair slow: setup wns 0.000 tns 0.000, worst 0.054, hold wns 0.000 tns 0.000, worst 0.144
+
+    PASS  antenna      1 of 1 items passed, 56 s
+    FAIL  electrical   17 of 19 items passed, 216 s
+            fail slew/func/slow_1p08V_125C: 3 pins over; worst pair_step_q[4]$_DFF_PN0_/D 2.519 ns (at most 2.507), ANTENNA_4/A 2.519 ns (at most 2.507)
+    PASS  slack        36 of 36 items passed, 216 s
+    figures: period_ns=9.71 setup_slack_ns=0.054285 hold_slack_ns=0.021416
+
+The split cleared ``net16236``, and the net that round 3 showed (at an
+SRAM's ``A_DIN[0]`` on Metal4) took two diodes. Setup met with +0.054 ns and
+hold with +0.021 ns, and no load is over its limit. One net is new: the one
+from ``_35618_`` to ``pair_step_q[4]/D`` is 0.012 ns over the slew limit
+with an antenna diode on it, which came after the upsizing; the diode
+rounds come after every repair of the pass, and nothing judges slew after
+them. The other checks were not run on top-eco-12, and no clean build has
+run this flow.
+
+A fourth pass (top-eco-13)
+--------------------------
+
+The new slew came from the final pass's own antenna rounds, which run after
+its upsizing. A fourth pass (``9_4_electrical``, ``ECO_PASS=electrical``)
+now reads the final pass's extraction and runs the same upsizing, then
+routes what it changed and runs the antenna rounds. top-eco-13 (exp12) ran
+it on top-eco-12's final pass, then the final stage and ``signoff run
+signoff/nce_top.toml --only antenna,slack,electrical,routing,placement``
+with an empty pending list:
+
+::
+
+    eco: 3 drivers over a slew or capacitance limit upsized, 1 buffered (report build/nce_top/reports/9_4_electrical_upsized.rpt)
+    _35618_ (sg13g2_xor2_1): no larger drive, sg13g2_buf_4 inserted after it
+    eco: 35 nets routed again
+    eco: antenna round 1, 0 nets over the ratio, 0 routing violations
+    timing 9_4_electrical slow: setup wns 0.000 tns 0.000, worst 0.060, hold wns 0.000 tns 0.000, worst 0.144
+
+    PASS  placement    3 of 3 items passed, 22 s
+    PASS  antenna      1 of 1 items passed, 48 s
+    PASS  routing      6 of 6 items passed, 260 s
+    PASS  electrical   19 of 19 items passed, 303 s
+    PASS  slack        36 of 36 items passed, 303 s
+    figures: ... setup_slack_ns=0.059985 hold_slack_ns=0.021416
+
+So the three misses of clean-6's top pass these checks on top-eco-13, which
+started from the same second ECO pass as clean-6. A second run, ``--only
+lvs,ir,power,corners,parasitics,clocks,sdc,constrained,exceptions,grid,macros,equiv,structure,crossings``,
+passed all fourteen (``SIGNOFF PARTIAL nce_top (not signed off): 14
+passed``). drc, the benches, mutants, gate-level simulation, rtl, levels
+and record were not run on top-eco-13, and no clean build has run the flow
+with the changes after release 1.1 (commits 0b03715 and after).

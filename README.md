@@ -22,9 +22,10 @@ sign-off, and its release run, with SIGNOFF PASS; the top ended SIGNOFF
 FAIL on two setup endpoints (-0.054 ns), one capture register's load
 (300.8 fF against 300) and one antenna net, each a row of signoff/pending,
 and on three pending rows of clean-4 that its own items had closed. The
-commits after the release change the top's last ECO pass for those three
-misses; that flow was run on the top from clean-6's second ECO pass
-(top-eco-12), not in a clean build. The table gives each target against
+commits after the release change the top's ECO for those three misses;
+run on the top from clean-6's second ECO pass (top-eco-13), that flow
+passed the sign-off checks that the misses belong to, but no clean build
+has run it. The table gives each target against
 clean-6's figure; runs/index.rst lists every run.
 
 | Target | Specification | Measured (clean-6) |
@@ -40,15 +41,15 @@ clean-6's figure; runs/index.rst lists every run.
 | Top outline | near 1.4:1 | 3624.48 x 2555.28 um (1.42:1) |
 | Channels between partitions | at most 30 um | 29.82 um |
 | Static IR drop | 3% per rail, 1.5% per level | partition 0.08%, top 0.20% |
-| Scan | 8 chains per partition and 8 at the top | CHAINS |
+| Scan | 8 chains per partition and 8 at the top | all 40 chains shift (partition 303 to 306 flops, top 635 to 642 with one lockup latch) |
 | Cells, partition | about 16,000 | 16,332 synthesized, 20,553 placed |
 | Cells, top | about 13,000 (setting 40,000 synthesized) | 37,769 synthesized, 49,815 placed |
 | DRC and LVS | clean | both levels clean (the top with SRAMs and partitions as black boxes); router reports empty after routing and all three ECO passes |
 | Antennas | none over the ratio | partition none; top one net (254 against 200) |
 | Slew, capacitance, fanout | the kit's limits | partition within; top one load over (300.8 fF against 300), slews and fanout within |
-| Withdrawn 1024x64 | in no netlist, DEF or GDS | WITHDRAWN |
-| Control outputs after reset | never unknown | XPROP |
-| Flat timing across both levels | setup and hold at both corners, both modes | FLAT |
+| Withdrawn 1024x64 | in no netlist, DEF or GDS | none in the 8 netlists, DEFs and GDS of both levels |
+| Control outputs after reset | never unknown | none unknown in the four-state run |
+| Flat timing across both levels | setup and hold at both corners, both modes | func: setup -0.054 ns at the slow corner (the sign-off's miss), hold met; shift: met at both corners |
 | Mutants, top | 26 of 30 and 14 of 20 | 27 of 30, 17 of 20 with both benches; the main bench alone, which binds at a release, 22 of 30 and 16 of 20 |
 | Coverage | 90% of lines and branches | top 100% and 99.65%, partition 100% and 100% |
 | Sign-off | SIGNOFF PASS at each level | partition SIGNOFF PASS (and with `--release`); top SIGNOFF FAIL (setup, one load, one antenna net, three stale pending rows) |
@@ -67,11 +68,15 @@ exercised (runs/clip_flag.rst).
   hold stage and three ECO passes (timing, shift-mode hold on the routed
   wires, and a final pass that mends slews and loads at their drivers), the
   project's checks, and the hand-off views (`make handoff`).
-- Checked with: `make signoff` (clean-6, MINUTES minutes), `signoff run
+- Checked with: `make signoff` (clean-6, 246 minutes: 10 steps passed;
+  the top's sign-off and flat timing failed), `signoff run
   signoff/nce_part.toml --release` on clean-6's partition (SIGNOFF PASS),
   `signoff run signoff/nce_top.toml --release` on the top of exp9, whose
   final netlist and DEF equal clean-6's (SIGNOFF FAIL: the misses above and
-  the mutant bar), `make handoff` HANDOFF, and `make ci` on a clean clone.
+  the mutant bar), `make handoff` on clean-6's build (views-3: both
+  abstracts and the top's timing views pass, the partition's timing views
+  fail their check, so the hand-off folder has no manifest), and `make ci`
+  on a clean clone (8 passed, 0 failed).
 
 ## Open
 
@@ -81,12 +86,26 @@ exercised (runs/clip_flag.rst).
   capture register of bank B at 300.8 fF against 300, and one antenna net
   (`net16236`, 254 against 200). The flow after the release repairs setup
   with buffers to 0.15 ns in the final pass, upsizes drivers within 5% of
-  a limit, and splits a net that stays over the antenna ratio for two
-  rounds (runs/top_eco_passes.rst); it ran on the top from clean-6's second
-  ECO pass (top-eco-12: TOPECO12), not in a clean build.
+  a limit, splits a net that stays over the antenna ratio for two rounds,
+  and adds a fourth ECO pass that upsizes what the final pass's antenna
+  diodes took over a limit (runs/top_eco_passes.rst). Run on the top from
+  the same second ECO pass as clean-6's (top-eco-12, top-eco-13), its
+  database passed sign-off's antenna, slack (setup +0.060 ns, hold
+  +0.021 ns), electrical, routing and placement checks with an empty
+  pending list, and its lvs, ir, power, clocks, sdc, constrained,
+  exceptions, corners, parasitics, grid, macros, equiv, structure and
+  crossings checks passed too; drc, the benches, mutants, gate-level
+  simulation, rtl, levels and record were not run on it. No clean build
+  has run that flow.
 - clean-6's top sign-off also failed three items because signoff/pending
   still held the rows of clean-4 for shift-mode hold, slew and the record,
   which its own items had closed; the rows are removed.
+- `make handoff` fails on clean-6: the partition's timing views give 216
+  clock-to-output arcs 12 to 18 ps later (slow corner) than the netlist's
+  timing with the hand-off SPEF, over the 5 ps bound; setup, hold and clock
+  arcs agree, and the top's views agree within 0.1 ps. The derates and the
+  outputs' load were ruled out; the cause is not known
+  (runs/handoff_views.rst).
 - At a release only the main bench counts for mutants, and it catches 22
   of 30 at the top against the bar of 26: eight survivors sit in one copy of
   a voted controller or on a voter pin that such a copy drives, or only add
