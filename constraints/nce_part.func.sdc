@@ -18,11 +18,14 @@ set_case_analysis 0 [get_ports scan_en_i]
 # PORT ELECTRICAL
 # Views for the top are written from a session that sets
 # ::nce_abstract_view, because write_timing_model would count the driving
-# cell of clk_i into every arc of the abstract.
+# cell of clk_i into every arc of the abstract, and the outputs' load into
+# every clock-to-output arc: with the 10 fF set here before the wires were
+# read, each such arc came out 12 to 18 ps late at the slow corner, and a
+# later set_load 0 did not remove it (view-test-2).
 if {![info exists ::nce_abstract_view] || !$::nce_abstract_view} {
   set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+  set_load 0.010 [all_outputs]
 }
-set_load 0.010 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_i]

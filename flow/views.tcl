@@ -1,5 +1,6 @@
-# The SDC leaves out its driving cells in this session, since
-# write_timing_model would add the clock port's driver to every arc.
+# The SDC leaves out its driving cells and output loads in this session,
+# since write_timing_model would add the clock port's driver to every arc
+# and the outputs' load to every clock-to-output arc.
 set ::nce_abstract_view 1
 source $::env(FLOW_DIR)/open.tcl
 

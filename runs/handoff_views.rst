@@ -216,3 +216,28 @@ optimistic on hold by up to 7.6 ps at the fast corner; flat timing, which
 reads the netlists, met hold by 0.021 ns at the fast corner. Since the check
 failed, ``make handoff`` stopped before its manifest, so clean-6 has no
 complete hand-off folder.
+
+Cause of views-3's partition mismatch (view-test-2)
+---------------------------------------------------
+
+On clean-6's partition (``final.odb``), one OpenROAD session as the view
+stage opens it and one sta session as the reference opens it, each
+reporting the path to ``scan_out_o[5]`` at the slow corner:
+
+::
+
+    OpenROAD, flow extraction:   0.0365 pF  0.5188 ns  output8082/X   3.2263 arrival
+    sta, hand-off SPEF:          0.0265 pF  0.5023 ns  output8082/X   3.2084 arrival
+
+The two SPEFs hold the same net (``*D_NET *16697 0.0236928``, same
+segments). The 10 fF between them is the SDC's ``set_load 0.010`` on the
+outputs: the OpenROAD session reads the SDC before the wires, and a
+``set_load 0 [all_outputs]`` after the wires leaves the load in place
+(0.0365 pF still reported), so view-test-1's reset of the load changed
+nothing. With a copy of the SDC without ``set_load``, the slow view written
+by the unchanged view stage passed its check: 918 arcs within 5 ps, largest
+difference +0.1 ps (``drn_data_o[35]``). The partition's SDC now sets the
+outputs' load, like the inputs' driving cell, only outside the view
+session. Since the top's sign-off reads the partition's views, clean-6's
+top was timed with partition outputs up to 17.8 ps late at the slow corner
+and 7.6 ps late at the fast one.
