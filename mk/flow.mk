@@ -144,7 +144,7 @@ nce_part-final: $(PART)/final.odb $(PART)/final.def $(PART)/final.gds $(PART)/re
 nce_part_VIEW_SOURCE := $(PART)/final.odb
 PART_VIEWS := $(PART)/views/nce_part.lef $(foreach corner,slow typ fast,$(PART)/views/nce_part_$(corner).lib)
 
-$(PART)/views/nce_part.lef: $(nce_part_VIEW_SOURCE) flow/nce_part/abstract.tcl
+$(PART)/views/nce_part.lef: $(nce_part_VIEW_SOURCE) flow/nce_part/abstract.tcl flow/abstract.tcl
 	mkdir -p $(@D)
 	$(call part_stage,flow/nce_part/abstract.tcl)
 	grep "^abstract" $(PART)/logs/nce_part.log

@@ -14,7 +14,7 @@ $(TOP_VIEW_SDC): constraints/nce_top.func.sdc
 	sed -E '/^[[:space:]]*set_driving_cell /d' $< > $@
 	! grep -q set_driving_cell $@
 
-$(TOP)/views/nce_top.lef: $(TOP)/final.odb flow/nce_top/abstract.tcl
+$(TOP)/views/nce_top.lef: $(TOP)/final.odb flow/nce_top/abstract.tcl flow/abstract.tcl
 	mkdir -p $(@D)
 	$(call top_stage,flow/nce_top/abstract.tcl)
 	grep "^abstract" $(TOP)/logs/nce_top.log
