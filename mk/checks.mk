@@ -13,9 +13,9 @@ SRAM_MODELS = $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(macro).
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 TOP_RTL = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/nce_top.json)
 
-.PHONY: checks xprop scan-sim-nce_part scan-sim-nce_top flat-timing flat-timing-nce_part targets-report withdrawn checks-bad-inputs
+.PHONY: checks xprop scan-sim-nce_part scan-sim-nce_top flat-timing flat-timing-nce_part reset-mask targets-report withdrawn checks-bad-inputs
 
-checks: xprop scan-sim-nce_part scan-sim-nce_top flat-timing targets-report withdrawn
+checks: xprop scan-sim-nce_part scan-sim-nce_top flat-timing reset-mask targets-report withdrawn
 
 # WITHDRAWN MACRO
 # Every netlist, DEF and GDS of both levels, and the kit script's stamp.
@@ -123,6 +123,23 @@ flat-timing-nce_part:
 	@failed=0; $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(call flat_session,nce_part,$(mode),$(corner),\
 	  FLAT_PART_NETLIST=$(FLAT)/nce_part_latest.v FLAT_PARASITICS=none FLAT_CLOCK_TREE=0))) \
 	  test $$failed -eq 0
+
+# CORE RESET MASK
+# The paths from the core reset through the controllers' asynchronous
+# clears into the L1 output registers are timed by neither the sign-off nor
+# flat timing. flow/reset_mask.tcl shows on a netlist that the core reset
+# alone decides those registers' D inputs while it is low, so that those
+# paths cannot reach a capture. It runs on the final netlists here, and on
+# the synthesized ones in CI with its bad input (tests/faults).
+RESET_MASK := $(CHECKS)/reset_mask
+reset_mask = PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" MASK_NETLISTS="$(1)" \
+  timeout 900 $(STA) -no_init -no_splash -exit -threads $(CHECK_THREADS) flow/reset_mask.tcl
+
+reset-mask:
+	@test -f $(KIT_STAMP) || { echo "reset mask: FAIL no run-time platform, run make kit"; exit 1; }
+	mkdir -p $(RESET_MASK)
+	$(call reset_mask,build/nce_part/final.v build/nce_top/final.v) > $(RESET_MASK)/final.log 2>&1; status=$$?; \
+	  grep "^reset mask" $(RESET_MASK)/final.log || tail -5 $(RESET_MASK)/final.log; test $$status -eq 0
 
 # TARGET FIGURES
 # One OpenROAD session for each level writes its figures, and the table

@@ -70,3 +70,38 @@ top-signoff-3, and ``make flat-timing`` a worst of +0.024 ns over all paths,
 so neither counted the paths through the clears. Both time the synchronous
 clear. Not checked: a new netlist's gate structure at these D pins, and the
 paths through the clears in any run of the flow.
+
+Reset mask check (reset-mask-1)
+-------------------------------
+
+The reading above, done once by a script outside the project, is now a
+check of the project: ``flow/reset_mask.tcl``, run by ``make reset-mask``
+on the final netlists (a step of ``make signoff``) and by ``make ci`` on the
+synthesized ones. In an sta session with both levels' netlists linked, mode
+``func``'s test controls at 0 and the net ``core_rst_n`` held at 0 at its
+driver by case analysis, it requires the D pin of each of the registers that
+drive ``l1_req_o``, ``l1_we_o``, ``l1_addr_o`` and ``l1_wdata_o`` to be the
+constant 0, whatever every register holds; with the reset held at 1 some of
+them must follow their logic. While the reset is low the paths through the
+controllers' clears then end at a gate that the reset holds, so they cannot
+decide a capture at edge k+3; the synchronous clear's own path is timed by
+the sign-off and by flat timing.
+
+On clean-6's netlists (``final.v`` and ``1_synth.v`` of both levels):
+
+::
+
+    reset mask: PASS 103 of 103 L1 output registers held at 0 by core_rst_n (_32645_/Y) in mode func; 103 follow their logic with the reset high
+
+Its bad input (``tests/faults/reset_mask_data_from_q.py``) gives
+``l1_addr_o[28]``'s register its own Q as D:
+
+::
+
+    reset mask: FAIL u_l1/l1_addr_o[28]$_SDFFE_PN0P_/D is X with the core reset low
+    reset mask: FAIL (1) 102 of 103 L1 output registers held at 0 by core_rst_n (_32645_/Y)
+
+Not shown by it: the timing of the reset's own release (recovery and
+removal at the clears, which the sign-off checks), and the window
+between edge k+2 and the moment the reset reaches each gate, which is the
+timed hold of the synchronous clear.
