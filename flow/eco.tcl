@@ -211,6 +211,35 @@ check_placement -verbose
 # NETS TO ROUTE AGAIN
 # A net whose pins, or whose cells' masters or places, have changed loses
 # its wires and is routed again. The rest keep theirs.
+#
+# So does each signal net that the router's report of the pass before
+# names. In clean-7 the first pass's detailed route ended with 10 shorts
+# that twelve routing iterations did not clear: u_abuf.gen_launch[0].data_q[6],
+# routed again for the pass, ran on TopMetal1 over partition 0 into a VSS
+# strap and through the partition's edge beside two of its pins. The
+# antenna rounds stop while violations remain, so 283 antenna nets stayed.
+# Two more attempts in the same session, with the three nets' wires
+# destroyed and routed again from an incremental global route, ended with
+# the same 10 violations (clean-7b); the same three nets routed again in a
+# session of their own on the pass's database routed clean (rr-test-1),
+# which is what the next pass's session does here.
+proc violating_nets {report} {
+  set nets {}
+  if {![file exists $report]} {
+    return $nets
+  }
+  set handle [open $report]
+  foreach line [split [read $handle] "\n"] {
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      if {$name ni {VDD VSS} && $name ni $nets} {
+        lappend nets $name
+      }
+    }
+  }
+  close $handle
+  return $nets
+}
 set touched 0
 dict for {name signature} [net_signatures $block] {
   if {[dict exists $before $name] && [dict get $before $name] eq $signature} continue
@@ -219,6 +248,20 @@ dict for {name signature} [net_signatures $block] {
     odb::dbWire_destroy $wire
   }
   incr touched
+}
+set previous_report $reports/[file rootname [file tail $::env(STAGE_IN)]]_drc.rpt
+set previous_nets [violating_nets $previous_report]
+foreach name $previous_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    puts "eco: net $name of $previous_report is gone"
+  } elseif {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr touched
+  }
+}
+if {[llength $previous_nets]} {
+  puts "eco: [llength $previous_nets] nets of the pass before's routing violations routed again: $previous_nets"
 }
 puts "eco: $touched nets routed again"
 global_route -end_incremental {*}[expr {$top_routing_layer eq "TopMetal1" ? {-allow_congestion} : {}}]
@@ -293,52 +336,7 @@ proc routing_violations {report} {
   return $count
 }
 
-# The signal nets that the router's report names, supplies aside.
-proc violating_nets {report} {
-  set handle [open $report]
-  set nets {}
-  foreach line [split [read $handle] "\n"] {
-    if {![regexp {^\s*srcs:} $line]} continue
-    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-      if {$name ni {VDD VSS} && $name ni $nets} {
-        lappend nets $name
-      }
-    }
-  }
-  close $handle
-  return $nets
-}
-
-# In clean-7 the first pass's detailed route ended with 10 shorts that
-# twelve passes did not clear: u_abuf.gen_launch[0].data_q[6], routed again
-# for the pass, ran on TopMetal1 over partition 0 into a VSS strap and
-# through the partition's edge beside two of its pins. The antenna rounds
-# stop while violations remain, so 283 antenna nets stayed, and the later
-# passes kept the shorts. With the wires of the nets in the router's report
-# destroyed and the nets routed again from a fresh incremental global
-# route, the same database routed clean (rr-test-1). Up to two such
-# attempts follow a detailed route that leaves violations.
-proc route_until_clean {} {
-  global block drc_report route_args
-  detailed_route {*}$route_args
-  for {set attempt 1} {$attempt <= 2 && [routing_violations $drc_report]} {incr attempt} {
-    set nets [violating_nets $drc_report]
-    puts "eco: routing attempt [expr {$attempt + 1}], [routing_violations $drc_report] violations on [llength $nets] nets routed again: $nets"
-    global_route -start_incremental
-    foreach name $nets {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        error "routing attempt: net $name not found"
-      }
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    global_route -end_incremental {*}[expr {$::top_routing_layer eq "TopMetal1" ? {-allow_congestion} : {}}]
-    detailed_route {*}$route_args
-  }
-}
-route_until_clean
+detailed_route {*}$route_args
 set antenna_report $reports/${stage_name}_antennas.rpt
 set previous {}
 for {set round 1} {$round <= 6} {incr round} {
@@ -354,7 +352,7 @@ for {set round 1} {$round <= 6} {incr round} {
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -diode_only
   }
   set previous $current
-  route_until_clean
+  detailed_route {*}$route_args
 }
 puts "eco: [check_antennas -report_file $antenna_report] antenna nets and [routing_violations $drc_report] routing violations left"
 
