@@ -24,6 +24,70 @@ Attempts
 - clean-5 (3b0a671) was stopped in the partition's sign-off, when top-eco-9
   showed that its final ECO pass would cost 1.2 ns of setup.
 - clean-6 (e881ed9) is the build of release 1.1.
+- clean-7 (354945d) built and signed off the partition, and its top's
+  first ECO pass kept 10 routing shorts to the end; the top's ECO passes
+  were run again in its build folder after two changes to the ECO (clean-7b
+  at 8964df5, clean-7c at 3c163f0). See below.
+
+clean-7
+-------
+
+``make signoff`` at commit 354945d, started at 03:59 on a fresh clone with
+an empty build folder, beside a copy of the locked limits. It is the first
+build with the partition's timing views written without the outputs' 10 fF
+(view-test-2), so the top was placed, built and routed against other
+partition views than in clean-6, and its layout differs from clean-6's
+from placement on. It is also the first clean build of the ECO after
+release 1.1 (setup by buffers, upsizing within 5% of a limit, the antenna
+split and the fourth pass).
+
+Partition, from the sign-off's report (``make signoff``'s own run, 04:35):
+
+::
+
+    figures: ... synth_cells=16332 die_area_um2=1.3477e+06 core_area_um2=1.2984e+06 cell_area_um2=3.5061e+05
+      wire_length_um=1.0995e+06 power_mw=25.726 period_ns=9.71 setup_slack_ns=0.12469 hold_slack_ns=0.026505 ...
+    SIGNOFF PASS nce_part: 31 passed; not applicable: frozen, rebuilt, levels
+
+The figures equal clean-6's: the partition's flow does not read the
+changed lines of its SDC. ``signoff run signoff/nce_part.toml --release``
+on the same build (part-release-2) ended ``SIGNOFF PASS nce_part: 31
+passed``, mutants included. The partition's three timing views, checked by
+hand against the netlist's timing with the hand-off SPEF of each corner
+(the reference and check of ``make views-check``, views-4), passed: 918
+arcs each within 5 ps, the largest difference 0.1 ps.
+
+Top, flow. The routing stage ended clean, with -1.252 ns of setup at the
+slow corner on a recovery path of the core reset through ``sg13g2_buf_1``
+repeaters (2.2 ns slews), which the first ECO pass repaired to +0.81 ns.
+That pass's detailed route then kept 10 violations through its twelve
+iterations:
+
+::
+
+    eco: 660 nets routed again
+    eco: antenna round 1, 283 nets over the ratio, 10 routing violations
+    eco: 283 antenna nets and 10 routing violations left
+    timing 9_1_eco slow: setup wns -0.072 tns -0.106, worst -0.072, hold wns 0.000 tns 0.000, worst 0.181
+
+All ten are shorts of one net, ``u_abuf.gen_launch[0].data_q[6]``, which
+the pass had routed again: on TopMetal1 over partition 0 into a VSS strap
+of the partition, and on Metal5 through the partition's edge beside its
+pins ``act_data_i[6]`` and another. Since the antenna rounds stop while the
+router reports violations, no diode was added, and the later passes, which
+do not route a net that they did not change, kept the same ten. The top's
+sign-off, stopped after 17 minutes so that the fixed ECO could run, had by
+then failed routing (the shorts), lvs (one short) and antenna (286 nets),
+with setup at -0.010 ns (``l1_gnt_i`` to ``u_regs.status_q[1]``) and the
+capacitance row of clean-6 stale.
+
+rr-test-1: in a session of its own on that pass's database, the three nets
+of the router's report (the short net and two neighbours) lost their wires
+and were routed again from an incremental global route; the detailed route
+ended with 0 violations in six iterations. clean-7b (8964df5) did the same
+inside the ECO session, up to twice after a route that leaves violations:
+both attempts ended with the same 10. clean-7c (3c163f0) instead routes the
+nets of the pass before's report again in the next pass's own session.
 
 clean-6
 -------

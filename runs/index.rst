@@ -893,6 +893,78 @@ table.
      - 
      - 
      - 
+   * - view-test-2
+     - ``nce_part``
+     - the partition's slow view written from clean-6 with an SDC copy without ``set_load``: 918 arcs within 5 ps (largest 0.1 ps); the cause of views-3's mismatch
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - reset-mask-1
+     - ``nce_top``
+     - ``flow/reset_mask.tcl`` on clean-6's final and synthesized netlists: 103 of 103 L1 output registers held at 0 by the core reset; fails on its planted bad input
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - top-ndr-1
+     - ``nce_top``
+     - routing stage with a non-default rule on 134 tree root nets, from clean-6's global route
+     - -0.709
+     - -23.706
+     - -0.098 (fast)
+     - 0
+     - 0 router violations
+     - 76%
+   * - clean-7
+     - both
+     - ``make signoff`` from a fresh clone at 354945d: partition SIGNOFF PASS; the top's first ECO pass kept 10 shorts (stopped in the top's sign-off)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - part-release-2
+     - ``nce_part``
+     - ``signoff run --release`` on clean-7: SIGNOFF PASS
+     - +0.125
+     - 0
+     - +0.027 (fast)
+     - 
+     - DRC and LVS clean
+     - 
+   * - views-4
+     - ``nce_part``
+     - clean-7's partition views against the netlist's timing at each corner: 918 arcs within 5 ps, largest 0.1 ps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - rr-test-1
+     - ``nce_top``
+     - the three nets of clean-7's first-pass router report routed again in a session of their own: 0 violations
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - clean-7b
+     - ``nce_top``
+     - clean-7's top ECO passes again at 8964df5 (two in-session routing attempts): the same 10 shorts
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -907,9 +979,10 @@ Records
 - ``top_route.rst``: top-cts-1, top-cts-2 and top-route-1 to top-route-5, the top's tree, the global route of the routing stage and the detailed route
 - ``top_closure.rst``: part-signoff-6 and the top from top-grt-9 to top-signoff-3, the corridors through bank A, the tree's branch points, the TopMetal1 pitch, the ECO and the top's first full sign-off
 - ``clip_flag.rst``: bench-3, bench-4 and clip-fault-1 to clip-fault-3, the clip-flag flip and its case
-- ``core_reset_timing.rst``: top-reset-sta-1, the core reset's paths into the L1 output registers
+- ``core_reset_timing.rst``: top-reset-sta-1 and reset-mask-1, the core reset's paths into the L1 output registers
 - ``top_timing_compare.rst``: timing-compare-1, why the flow, the sign-off and flat timing disagree on the top's hold, the flat script's fix and the ECO's hold margin
-- ``handoff_views.rst``: views-1 to views-3, the top's abstract and timing views, the SPEF of each corner, the view checks and their bad inputs
+- ``handoff_views.rst``: views-1 to views-3, view-test-2, the top's abstract and timing views, the SPEF of each corner, the view checks and their bad inputs
 - ``top_closure_classes.rst``: top-place-11 to top-eco-6 and part-route-1, the top's misses of top-signoff-1 class by class
-- ``clean_build.rst``: clean-1 to clean-6, the release builds from a fresh clone
+- ``clean_build.rst``: clean-1 to clean-7c, the release builds from a fresh clone, part-release-2, views-4 and rr-test-1
 - ``top_eco_passes.rst``: eco-test-1 to eco-test-9 and top-eco-7 to top-eco-13, the shift-mode hold pass, RSZ-0074 and the final pass's slew and load repair
+- ``clock_trunk_ndr.rst``: top-ndr-1, a non-default rule on the top's tree root nets
