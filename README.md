@@ -100,31 +100,47 @@ exercised (runs/clip_flag.rst).
 - clean-6's top sign-off also failed three items because signoff/pending
   still held the rows of clean-4 for shift-mode hold, slew and the record,
   which its own items had closed; the rows are removed.
-- `make handoff` fails on clean-6: the partition's timing views give 216
-  clock-to-output arcs 12 to 18 ps later (slow corner) than the netlist's
-  timing with the hand-off SPEF, over the 5 ps bound; setup, hold and clock
-  arcs agree, and the top's views agree within 0.1 ps. The derates and the
-  outputs' load were ruled out; the cause is not known
-  (runs/handoff_views.rst).
+- `make handoff` failed on clean-6's partition views (216 clock-to-output
+  arcs 12 to 18 ps late). The cause was the SDC's 10 fF output load, read
+  before the wires in the view session and kept in every clock-to-output
+  arc (view-test-2); the partition's SDC now sets it only outside that
+  session, and clean-7's partition views agree with the netlist's timing
+  within 0.1 ps at each corner (views-4). The top's sign-off reads these
+  views, so clean-6's top was timed with partition outputs up to 7.6 ps
+  late at the fast corner. `make handoff` has not run on clean-7, whose top
+  did not reach its final database in a form that could be handed off.
 - At a release only the main bench counts for mutants, and it catches 22
   of 30 at the top against the bar of 26: eight survivors sit in one copy of
   a voted controller or on a voter pin that such a copy drives, or only add
   SRAM reads that nothing uses (runs/mutants.rst).
 - The core reset reaches its registers through chains of `sg13g2_buf_1` that
-  timing-driven global placement inserts, up to six deep; no planned buffer
-  tree was built for it.
+  timing-driven global placement inserts; no planned buffer tree was built
+  for it. In clean-6's top the core reset net reaches 1,621 sinks through
+  277 buffers, 251 of them `sg13g2_buf_1`, up to nine deep. In clean-7 such
+  a chain (slews up to 2.2 ns) left the routed top at -1.252 ns on a
+  recovery check, which the first ECO pass repaired to +0.81 ns.
 - At the partition the capture registers are not fixed at the SRAM pins and
   its SRAMs get no routing obstructions: both were tried (part-route-1,
   clean-1) and cost setup after routing (-0.63 and -0.68 ns against
   -0.20 ns), and the fixed registers stopped the ECO with RSZ-0074. The
   partition's capture registers stand up to 132 um from their pins, with
   nothing in front of them.
-- A non-default rule on the top's clock trunk was not tried.
+- A non-default rule on the top's tree root nets (top-ndr-1, from clean-6's
+  global route) converged at global route and routed clean, with setup
+  0.09 ns and fast hold 0.10 ns worse before the ECO; it was not adopted,
+  since no clean build could follow it (runs/clock_trunk_ndr.rst).
 - The paths from the core reset synchronizer through the controllers'
-  asynchronous clears into the L1 output registers are timed by no check
-  (runs/core_reset_timing.rst).
-- Repeated code that `duplicates` lists and that was not merged: the two
-  levels' abstract scripts (flow/nce_part/abstract.tcl, flow/nce_top/abstract.tcl).
+  asynchronous clears into the L1 output registers are timed by no check.
+  The reset mask check (`make reset-mask`, and in CI on the synthesized
+  netlists) shows instead that the core reset alone holds all 103 of those
+  registers' D pins at 0 while it is low, so those paths cannot decide a
+  capture (reset-mask-1, on clean-6's netlists; runs/core_reset_timing.rst).
+- Repeated code that `duplicates` lists and that was not merged: the
+  top's and the partition's scan stitching (flow/nce_top/scan_stitch.tcl,
+  flow/scan_stitch.tcl) and power grids (flow/nce_part/pdn.tcl,
+  flow/nce_top/pdn.tcl), and the two view checks' argument handling. The two
+  levels' abstract scripts now share flow/abstract.tcl; both LEFs written
+  with it from clean-6's databases equal the earlier ones byte for byte.
 
 ## Using it
 
@@ -136,10 +152,10 @@ SG13G2 kit with the OpenROAD-flow-scripts platform files (`$PDK_ROOT`,
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, design, bench, coverage and mutants at both levels, the partition flow to detailed placement, the floorplan and scan target check, the withdrawn-macro check, and the early sign-off runs |
+| `make ci` | the test command: model tests, design, bench, coverage and mutants at both levels, the partition flow to detailed placement, the floorplan and scan target check, the withdrawn-macro check, the core reset mask on the synthesized netlists with its bad input, and the early sign-off runs |
 | `make nce_part-final`, `make nce_top-final` | a level to its final database and GDS (the top needs the partition's views, `make nce_part-views`) |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make checks` | four-state simulation, scan shift simulation, flat timing, the targets report and the withdrawn-macro check of every final netlist, DEF and GDS |
+| `make checks` | four-state simulation, scan shift simulation, flat timing, the core reset mask at the L1 output registers, the targets report and the withdrawn-macro check of every final netlist, DEF and GDS |
 | `make signoff` | every level from the kit script to GDS, the sign-off of each level and the checks (hours, outside CI) |
 | `make handoff` | GDS, netlist, SPEF of each corner, constraints, LEF and Liberty of each corner of both levels and the kit script in build/handoff, each view checked against its GDS or netlist, with a MANIFEST (`make views-bad-inputs` runs the checks on their bad inputs) |
 | `signoff run signoff/nce_top.toml` | the sign-off of a level, after its flow has run |
