@@ -197,7 +197,9 @@ build/handoff/nce_top. The corners are slow (1.08 V, 125 C), typical
 - Each SPEF is the level's nominal extraction with its capacitance unit set
   as the sign-off sets it: 1.12 slow, 1.0 typical, 0.88 fast.
 - Each timing view was written in a session with only its corner loaded,
-  from the level's SDC without its driving cells, with ``scan_en_i`` and
+  from the level's SDC without its driving cells and output loads (the
+  partition's views had kept the SDC's 10 fF in every clock-to-output arc
+  until view-test-2), with ``scan_en_i`` and
   ``test_mode_i`` left free, so every arc is the worse of mission and test
   mode. They carry no derate. The top's views come from both levels'
   netlists and SPEFs timed flat, not from the partitions' views, whose scan
@@ -208,7 +210,10 @@ build/handoff/nce_top. The corners are slow (1.08 V, 125 C), typical
   on each copy (``u_part0`` to ``u_part3``).
 - ``make handoff`` checks every LEF against its GDS and every timing view
   against its netlist's timing at its corner, within 5 ps, and writes no
-  MANIFEST when a check fails. In views-2 every view agreed within 0.1 ps.
+  MANIFEST when a check fails. In views-2 every view agreed within 0.1 ps;
+  in views-3 (clean-6) the partition's did not, from the output load above;
+  clean-7's partition views agreed within 0.1 ps at each corner (views-4).
+  No hand-off folder has been written from a signed-off top.
 - The kit script builds the platform copy without the withdrawn
   RM_IHPSG13_1P_1024x64_c2_bm_bist. Every build runs it first, and the chip's
   flow should run it too, so that nothing can instantiate that macro.

@@ -89,6 +89,45 @@ inside the ECO session, up to twice after a route that leaves violations:
 both attempts ended with the same 10. clean-7c (3c163f0) instead routes the
 nets of the pass before's report again in the next pass's own session.
 
+clean-7c: the top's ECO again
+-----------------------------
+
+At 3c163f0 the top's ECO passes ran again in clean-7's build folder, from
+its routed database (``9_route.odb``), with ``flow/eco.tcl``'s date set
+back so that make redid only the top's passes (the partition's ECO, whose
+route ends clean and has no report before it, does not reach the changed
+lines). The first pass repeated clean-7's lines. The second:
+
+::
+
+    eco: 3 nets of the pass before's routing violations routed again: {u_abuf.gen_launch\[0\].data_q\[6\]} net18903 net19299
+    eco: 74 nets routed again
+    eco: antenna round 1, 283 nets over the ratio, 0 routing violations
+    [INFO DRT-0199]   Number of violations = 9317.
+    ...
+    [INFO DRT-0199]   Number of violations = 142.
+    eco: antenna round 2, 17 nets over the ratio, 125 routing violations
+    eco: 17 antenna nets and 125 routing violations left
+
+The shorts at partition 0 were gone, and the first antenna round took the
+antenna nets from 283 to 17; but the diodes' nets, routed again, left 125
+violations, 105 of them shorts and most on TopMetal1, all within x 1400 to
+1600 um and y 1600 to 2000 um, where the capture registers of bank A reach
+over its SRAMs (``u_abuf.gen_capture[0].low_q[22]`` alone in 38). The
+router was still lowering the count when its twelve iterations ended (267,
+243, 177, 142). The third pass routed those 22 nets again with its own 401
+and stood at about 200 violations after nine iterations. The build was
+stopped there, so clean-7 has no signed-off top, no final top database of
+this flow and no hand-off.
+
+What this leaves for the top, each listed in signoff/pending: the antenna
+rounds need a route without violations to go on, and over bank A the
+TopMetal1 tracks are too few for the diode round's rerouting in this
+layout; clean-6, on another placement, converged in the same round. Not
+tried: more routing iterations for the antenna rounds, diodes placed
+before the routing stage on the nets that cross bank A, or fewer nets
+rerouted per round.
+
 clean-6
 -------
 
