@@ -21,11 +21,21 @@ clean-4). The design is **not signed off**: the partition passed its
 sign-off, and its release run, with SIGNOFF PASS; the top ended SIGNOFF
 FAIL on two setup endpoints (-0.054 ns), one capture register's load
 (300.8 fF against 300) and one antenna net, each a row of signoff/pending,
-and on three pending rows of clean-4 that its own items had closed. The
-commits after the release change the top's ECO for those three misses;
-run on the top from clean-6's second ECO pass (top-eco-13), that flow
-passed the sign-off checks that the misses belong to, but no clean build
-has run it. The table gives each target against
+and on three pending rows of clean-4 that its own items had closed.
+
+After the release, the clean build clean-7 (commit 354945d, a fresh clone,
+runs/clean_build.rst) ran the ECO changes made for those misses together
+with a fix of the partition's timing views, which had carried the SDC's
+output load into every clock-to-output arc. Its partition passed the
+sign-off and the release run again with clean-6's figures, and its views
+now agree with the netlist's timing within 0.1 ps. Its top did not close:
+the first ECO pass left 10 routing shorts at partition 0's edge, which
+stopped the antenna rounds (286 nets left), and with the ECO changed so
+that the next pass routes such nets again (clean-7c, commit 3c163f0), the
+shorts cleared but the antenna round's rerouting left 125 violations over
+bank A. The top therefore has no signed-off layout of the current flow,
+and signoff/pending lists its antenna, setup, routing and LVS items from
+clean-7. The table gives each target against
 clean-6's figure; runs/index.rst lists every run.
 
 | Target | Specification | Measured (clean-6) |
@@ -80,26 +90,20 @@ exercised (runs/clip_flag.rst).
 
 ## Open
 
-- The top's sign-off misses in clean-6, each a row of signoff/pending with
-  its figure and cause: setup at two endpoints (-0.054 ns at
-  `pair_step_q[14]/D`, behind an `sg13g2_xor2_1` on 102 fF of wire), one
-  capture register of bank B at 300.8 fF against 300, and one antenna net
-  (`net16236`, 254 against 200). The flow after the release repairs setup
-  with buffers to 0.15 ns in the final pass, upsizes drivers within 5% of
-  a limit, splits a net that stays over the antenna ratio for two rounds,
-  and adds a fourth ECO pass that upsizes what the final pass's antenna
-  diodes took over a limit (runs/top_eco_passes.rst). Run on the top from
-  the same second ECO pass as clean-6's (top-eco-12, top-eco-13), its
-  database passed sign-off's antenna, slack (setup +0.060 ns, hold
-  +0.021 ns), electrical, routing and placement checks with an empty
-  pending list, and its lvs, ir, power, clocks, sdc, constrained,
-  exceptions, corners, parasitics, grid, macros, equiv, structure and
-  crossings checks passed too; drc, the benches, mutants, gate-level
-  simulation, rtl, levels and record were not run on it. No clean build
-  has run that flow.
-- clean-6's top sign-off also failed three items because signoff/pending
-  still held the rows of clean-4 for shift-mode hold, slew and the record,
-  which its own items had closed; the rows are removed.
+- The top is not signed off. In clean-7 (the first clean build of the ECO
+  changes after release 1.1) its first ECO pass left 10 shorts of one net
+  on TopMetal1 and Metal5 at partition 0's east edge, and since the antenna
+  rounds stop while the router reports violations, 286 antenna nets were
+  left; the stopped sign-off of that layout also showed setup at -0.010 ns
+  (one endpoint) and one LVS short. In clean-7c the next pass routed the
+  short net again in its own session and cleared it, but the first antenna
+  round's rerouting of 283 nets left 125 violations over bank A, mostly
+  TopMetal1 shorts, and the router was still lowering the count when its
+  twelve iterations ended. Each item is a row of signoff/pending; what was
+  not tried is listed in runs/clean_build.rst. clean-6's misses (setup
+  -0.054 ns, one load, one antenna net) were closed by the same ECO changes
+  on clean-6's own routed database (top-eco-13), which no clean build has
+  reproduced (runs/top_eco_passes.rst).
 - `make handoff` failed on clean-6's partition views (216 clock-to-output
   arcs 12 to 18 ps late). The cause was the SDC's 10 fF output load, read
   before the wires in the view session and kept in every clock-to-output
