@@ -115,10 +115,21 @@ violations, 105 of them shorts and most on TopMetal1, all within x 1400 to
 1600 um and y 1600 to 2000 um, where the capture registers of bank A reach
 over its SRAMs (``u_abuf.gen_capture[0].low_q[22]`` alone in 38). The
 router was still lowering the count when its twelve iterations ended (267,
-243, 177, 142). The third pass routed those 22 nets again with its own 401
-and stood at about 200 violations after nine iterations. The build was
-stopped there, so clean-7 has no signed-off top, no final top database of
-this flow and no hand-off.
+243, 177, 142). The round had put 542 diodes in, 20 of them in that
+area (none before it). The third pass routed those 22 nets again with its
+own 401 and ended its thirteen iterations at 185 violations, so its
+antenna rounds stopped too.
+
+rr-test-2: the 22 nets of the second pass's report routed again in a
+session of their own on that pass's database, with up to 40 iterations:
+182 violations after the first, 229 from the fifth to the tenth, when it
+was stopped. Routing those nets again alone does not clear the area, so
+it is short of tracks for them, not a leftover of the session as at
+partition 0.
+
+The build was then left running and was stopped with the session, so
+clean-7 has no signed-off top, no final top database of this flow and no
+hand-off.
 
 What this leaves for the top, each listed in signoff/pending: the antenna
 rounds need a route without violations to go on, and over bank A the
