@@ -214,7 +214,7 @@ check_placement -verbose
 #
 # So does each signal net that the router's report of the pass before
 # names. In clean-7 the first pass's detailed route ended with 10 shorts
-# that twelve routing iterations did not clear: u_abuf.gen_launch[0].data_q[6],
+# that nine routing iterations did not clear: u_abuf.gen_launch[0].data_q[6],
 # routed again for the pass, ran on TopMetal1 over partition 0 into a VSS
 # strap and through the partition's edge beside two of its pins. The
 # antenna rounds stop while violations remain, so 283 antenna nets stayed.

@@ -60,8 +60,8 @@ arcs each within 5 ps, the largest difference 0.1 ps.
 Top, flow. The routing stage ended clean, with -1.252 ns of setup at the
 slow corner on a recovery path of the core reset through ``sg13g2_buf_1``
 repeaters (2.2 ns slews), which the first ECO pass repaired to +0.81 ns.
-That pass's detailed route then kept 10 violations through its twelve
-iterations:
+That pass's detailed route then ended after nine iterations with 10
+violations, the last five at 10:
 
 ::
 
@@ -114,11 +114,11 @@ antenna nets from 283 to 17; but the diodes' nets, routed again, left 125
 violations, 105 of them shorts and most on TopMetal1, all within x 1400 to
 1600 um and y 1600 to 2000 um, where the capture registers of bank A reach
 over its SRAMs (``u_abuf.gen_capture[0].low_q[22]`` alone in 38). The
-router was still lowering the count when its twelve iterations ended (267,
-243, 177, 142). The round had put 542 diodes in, 20 of them in that
+router was still lowering the count when its thirteen iterations ended
+(267, 243, 177, 142, 125). The round had put 542 diodes in, 20 of them in that
 area (none before it). The third pass routed those 22 nets again with its
-own 401 and ended its thirteen iterations at 185 violations, so its
-antenna rounds stopped too.
+own 401 and stood at 185 violations after twelve iterations, when the
+build was stopped in its thirteenth.
 
 rr-test-2: the 22 nets of the second pass's report routed again in a
 session of their own on that pass's database, with up to 40 iterations:
@@ -127,9 +127,8 @@ was stopped. Routing those nets again alone does not clear the area, so
 it is short of tracks for them, not a leftover of the session as at
 partition 0.
 
-The build was then left running and was stopped with the session, so
-clean-7 has no signed-off top, no final top database of this flow and no
-hand-off.
+The build was stopped during the third pass, so clean-7 has no
+signed-off top, no final top database of this flow and no hand-off.
 
 What this leaves for the top, each listed in signoff/pending: the antenna
 rounds need a route without violations to go on, and over bank A the

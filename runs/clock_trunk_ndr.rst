@@ -47,6 +47,5 @@ stage and the routing stage, at eight threads. The ECO passes were not run.
 The global route converged as without the rule, and the detailed route
 ended clean, two passes sooner. Setup after the routing stage was 0.09 ns
 worse and fast hold 0.10 ns worse; both are what the ECO passes repair, and
-those were not run on it. The rule was not adopted in this session: it
-changes the top's whole routed database, and no clean build could follow
-it in the session. It stays a candidate with this record.
+those were not run on it. The rule was not adopted: it changes the top's whole routed database,
+and no clean build has run with it. It stays a candidate with this record.

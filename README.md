@@ -99,7 +99,7 @@ exercised (runs/clip_flag.rst).
   short net again in its own session and cleared it, but the first antenna
   round's rerouting of 283 nets left 125 violations over bank A, mostly
   TopMetal1 shorts, and the router was still lowering the count when its
-  twelve iterations ended. Each item is a row of signoff/pending; what was
+  thirteen iterations ended. Each item is a row of signoff/pending; what was
   not tried is listed in runs/clean_build.rst. clean-6's misses (setup
   -0.054 ns, one load, one antenna net) were closed by the same ECO changes
   on clean-6's own routed database (top-eco-13), which no clean build has
