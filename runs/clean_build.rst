@@ -126,6 +126,9 @@ session of their own on that pass's database, with up to 40 iterations:
 was stopped. Routing those nets again alone does not clear the area, so
 it is short of tracks for them, not a leftover of the session as at
 partition 0.
+Already at the routing stage clean-7's global route put 14,242 track
+lengths on TopMetal1 against clean-6's 13,300 (9.94% of its capacity
+against 9.28%), on the same floorplan.
 
 The build was stopped during the third pass, so clean-7 has no
 signed-off top, no final top database of this flow and no hand-off.
