@@ -126,6 +126,10 @@ session of their own on that pass's database, with up to 40 iterations:
 was stopped. Routing those nets again alone does not clear the area, so
 it is short of tracks for them, not a leftover of the session as at
 partition 0.
+rr-test-3: all 442 signal nets with a pin in that area routed again in a
+session of their own on the same database: 2,049 violations after the
+first iteration, 388 after the seventh and eighth, when it was stopped.
+
 Already at the routing stage clean-7's global route put 14,242 track
 lengths on TopMetal1 against clean-6's 13,300 (9.94% of its capacity
 against 9.28%), on the same floorplan.

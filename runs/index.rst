@@ -983,6 +983,15 @@ table.
      - 
      - 
      - 
+   * - rr-test-3
+     - ``nce_top``
+     - all 442 signal nets with a pin in clean-7c's bank A area routed again in a session of their own: 388 violations after eight iterations, stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -1001,6 +1010,6 @@ Records
 - ``top_timing_compare.rst``: timing-compare-1, why the flow, the sign-off and flat timing disagree on the top's hold, the flat script's fix and the ECO's hold margin
 - ``handoff_views.rst``: views-1 to views-3, view-test-2, the top's abstract and timing views, the SPEF of each corner, the view checks and their bad inputs
 - ``top_closure_classes.rst``: top-place-11 to top-eco-6 and part-route-1, the top's misses of top-signoff-1 class by class
-- ``clean_build.rst``: clean-1 to clean-7c, the release builds from a fresh clone, part-release-2, views-4, rr-test-1 and rr-test-2
+- ``clean_build.rst``: clean-1 to clean-7c, the release builds from a fresh clone, part-release-2, views-4 and rr-test-1 to rr-test-3
 - ``top_eco_passes.rst``: eco-test-1 to eco-test-9 and top-eco-7 to top-eco-13, the shift-mode hold pass, RSZ-0074 and the final pass's slew and load repair
 - ``clock_trunk_ndr.rst``: top-ndr-1, a non-default rule on the top's tree root nets
