@@ -99,7 +99,10 @@ exercised (runs/clip_flag.rst).
   short net again in its own session and cleared it, but the first antenna
   round's rerouting of 283 nets left 125 violations over bank A, mostly
   TopMetal1 shorts, and the router was still lowering the count when its
-  thirteen iterations ended. Each item is a row of signoff/pending; what was
+  thirteen iterations ended. Routing those nets again in a session of their
+  own (rr-test-2), or every net with a pin in the area (rr-test-3), did not
+  clear it: this layout is short of TopMetal1 tracks there once the diodes'
+  nets are rerouted. Each item is a row of signoff/pending; what was
   not tried is listed in runs/clean_build.rst. clean-6's misses (setup
   -0.054 ns, one load, one antenna net) were closed by the same ECO changes
   on clean-6's own routed database (top-eco-13), which no clean build has
@@ -132,7 +135,7 @@ exercised (runs/clip_flag.rst).
 - A non-default rule on the top's tree root nets (top-ndr-1, from clean-6's
   global route) converged at global route and routed clean, with setup
   0.09 ns and fast hold 0.10 ns worse before the ECO; it was not adopted,
-  since no clean build could follow it (runs/clock_trunk_ndr.rst).
+  since no clean build has run with it (runs/clock_trunk_ndr.rst).
 - The paths from the core reset synchronizer through the controllers'
   asynchronous clears into the L1 output registers are timed by no check.
   The reset mask check (`make reset-mask`, and in CI on the synthesized
