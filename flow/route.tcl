@@ -47,16 +47,18 @@ report_corners route_repaired
 
 # ANTENNAS
 # The ratio margin leaves room for the detailed router's longer wires. At
-# the top, antenna repair reroutes globally and stopped on the congestion
-# left over bank A (GRT-0232, top-route-4), so here the top has only the
-# diodes beside the partitions' pins, and the ECO stage repairs the rest.
+# the top, antenna repair stopped on the congestion that the global route
+# then left over bank A (GRT-0232, top-route-4), and the ECO's first pass
+# repaired 283 nets after detailed routing instead; in clean-7c the diodes
+# and their nets, routed again in a nearly full bank A, left 125 shorts
+# there. The global route above now ends without overflow, so the top
+# repairs here as well, before any detailed wire exists.
 set antenna_rounds {1 2}
 if {$top_routing_layer eq "TopMetal1"} {
   set antenna_rounds {}
-} else {
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
-  check_placement -verbose
 }
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement -verbose
 
 # DETAILED ROUTE
 # The router takes its layers from open.tcl and reaches Metal1 pins from
