@@ -3,21 +3,6 @@ source [file dirname [info script]]/report_corners.tcl
 
 set block [ord::get_db_block]
 set reports $::env(BUILD_DIR)/reports
-
-# LAYER ADJUSTMENTS
-# The top's incremental routes continue the routing stage's guides, which
-# use TopMetal1 over bank A up to the whole capacity that the stage gave
-# it. Under open.tcl's flat 0.3 every pass's incremental route reported
-# congestion (GRT-0115), and in ant-route-1 the detailed router refused
-# the antenna round's guides (DRT-0352). The top therefore routes with
-# the routing stage's adjustments. The partition's incremental routes end
-# without congestion under the flat setting.
-if {$top_routing_layer eq "TopMetal1"} {
-  set_global_routing_layer_adjustment Metal2 0.65
-  set_global_routing_layer_adjustment Metal3 0.5
-  set_global_routing_layer_adjustment Metal4-Metal5 0.15
-  set_global_routing_layer_adjustment TopMetal1 0.0
-}
 set stage_name [file rootname [file tail $::env(STAGE_OUT)]]
 set spef_root $::env(BUILD_DIR)/$stage_name
 
