@@ -329,6 +329,12 @@ set route_args [list -output_drc $drc_report -verbose 1]
 if {$top_routing_layer eq "TopMetal1"} {
   lappend route_args -droute_end_iter 12
 }
+# repair_antennas sets the router's congestion allowance from its own
+# flag. Without it at the top, the diodes' incremental route in ant-eco-1
+# saved its guides as congested, and the detailed router refused them
+# (DRT-0352), although every other incremental route of the pass allows
+# congestion.
+set antenna_options [expr {$top_routing_layer eq "TopMetal1" ? {-allow_congestion} : {}}]
 proc routing_violations {report} {
   set handle [open $report]
   set count [regexp -all -line {^violation type:} [read $handle]]
@@ -349,7 +355,7 @@ for {set round 1} {$round <= 6} {incr round} {
   if {[dict size $again]} {
     split_antenna_nets $again
   } else {
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -diode_only
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -diode_only {*}$antenna_options
   }
   set previous $current
   detailed_route {*}$route_args
