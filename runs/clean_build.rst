@@ -28,6 +28,89 @@ Attempts
   first ECO pass kept 10 routing shorts to the end; the top's ECO passes
   were run again in its build folder after two changes to the ECO (clean-7b
   at 8964df5, clean-7c at 3c163f0). See below.
+- clean-8 (57d87b5) was stopped in the partition's ECO, when ant-eco-2
+  showed that its change to the ECO did not address the refused guides.
+- clean-9 (5e29be3) carries the antenna repair on the global route and the
+  ECO's congestion allowance for the antenna rounds. See below.
+
+Antenna repair on the global route
+----------------------------------
+
+Runs ant-route-1 and ant-eco-1 to ant-eco-3 start from clean-7's database
+after the tree and the partition diodes (``8_2_diodes.odb``), in a copy of
+its build folder, with make told to keep the partition's databases.
+
+The top's routing stage had skipped antenna repair since top-route-4,
+whose global route left 500 tracks of overflow and whose antenna repair
+then stopped with GRT-0232. clean-7's routing stage converges with no
+overflow, so at 03f3333 the top repairs antennas there as the partition
+does (five iterations, a ratio margin of 20), before any detailed wire
+exists. ant-route-1 is that stage:
+
+::
+
+    [INFO GRT-0012] Found 296 antenna violations.
+    [INFO GRT-0015] Inserted 162 diodes.
+    [INFO GRT-0015] Inserted 18 diodes.
+    [INFO GRT-0012] Found 0 antenna violations.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 30 net violations.
+
+The detailed route ended clean after seven iterations, as clean-7's did, with
+30 antenna nets left against 282. Setup at the slow corner read -1.939 ns
+against -1.252 ns, on the same kind of recovery path of the core reset
+through ``sg13g2_buf_1`` repeaters.
+
+ant-eco-1 is the first ECO pass at 03f3333 on that database. It routed its
+694 changed nets clean in five iterations, found 50 antenna nets and
+inserted 84 diodes, and then stopped:
+
+::
+
+    [ERROR DRT-0352] Input route guides are congested.
+
+Every incremental route of the pass allows congestion, but
+``repair_antennas`` sets the global router's allowance from a flag of its
+own, so its incremental route saved the diodes' guides as congested.
+ant-eco-2 (57d87b5) gave the pass the routing stage's layer adjustments
+instead, on the guess that the flat 0.3 of the session caused the
+congestion; its incremental route still reported it (GRT-0115), and it was
+stopped. At 5e29be3 the top's antenna repair in the ECO takes
+``-allow_congestion``, and the layer adjustments are as before. ant-eco-3,
+the first pass with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Antenna nets
+     - Repair
+     - Routing violations after it
+   * - 1
+     - 50
+     - 84 diodes
+     - 0 (four iterations)
+   * - 2
+     - 7
+     - split (five nets over the ratio twice running)
+     - 0
+   * - 3
+     - 5
+     - split
+     - 0
+   * - 4 to 6
+     - 1 (``response_data[3]``)
+     - split
+     - 0
+
+The pass ended with ``eco: 1 antenna nets and 0 routing violations left``,
+where clean-7c's first pass had ended with 283 nets and 10 violations.
+Splitting ``response_data[3]`` again each round put each new buffer beside
+the last, in front of the same long wire from the L1 port, so the split
+does not converge on an input port's net. Setup at the slow corner ended
+at -0.638 ns, on the core reset's recovery paths into the stream
+controllers (``fanout21690``, an ``sg13g2_buf_1`` driving eight loads with a
+1.98 ns slew), which the later passes repair.
 
 clean-7
 -------

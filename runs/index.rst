@@ -992,6 +992,42 @@ table.
      - 
      - 
      - 
+   * - ant-route-1
+     - ``nce_top``
+     - routing stage on clean-7's tree, antennas repaired on the global route (296 nets to 0, 180 diodes), 30 antenna nets after detailed routing
+     - -1.939
+     - -111.452
+     - +0.009 (fast)
+     - 0
+     - 0
+     - 
+   * - ant-eco-1
+     - ``nce_top``
+     - first ECO pass on ant-route-1: 50 antenna nets, 84 diodes, then DRT-0352 (congested guides), stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ant-eco-2
+     - ``nce_top``
+     - as ant-eco-1 with the routing stage's layer adjustments: congestion reported again (GRT-0115), stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ant-eco-3
+     - ``nce_top``
+     - first ECO pass on ant-route-1, antenna repair allowing congestion: 1 antenna net and 0 routing violations left
+     - -0.638
+     - -3.806
+     - +0.022 (fast)
+     - 
+     - 0
+     - 76%
 
 Records
 -------
@@ -1010,6 +1046,6 @@ Records
 - ``top_timing_compare.rst``: timing-compare-1, why the flow, the sign-off and flat timing disagree on the top's hold, the flat script's fix and the ECO's hold margin
 - ``handoff_views.rst``: views-1 to views-3, view-test-2, the top's abstract and timing views, the SPEF of each corner, the view checks and their bad inputs
 - ``top_closure_classes.rst``: top-place-11 to top-eco-6 and part-route-1, the top's misses of top-signoff-1 class by class
-- ``clean_build.rst``: clean-1 to clean-7c, the release builds from a fresh clone, part-release-2, views-4 and rr-test-1 to rr-test-3
+- ``clean_build.rst``: clean-1 to clean-9, the release builds from a fresh clone, part-release-2, views-4, rr-test-1 to rr-test-3, ant-route-1 and ant-eco-1 to ant-eco-3
 - ``top_eco_passes.rst``: eco-test-1 to eco-test-9 and top-eco-7 to top-eco-13, the shift-mode hold pass, RSZ-0074 and the final pass's slew and load repair
 - ``clock_trunk_ndr.rst``: top-ndr-1, a non-default rule on the top's tree root nets
