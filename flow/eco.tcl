@@ -240,6 +240,38 @@ proc violating_nets {report} {
   close $handle
   return $nets
 }
+# So does a net whose extraction the pass before left in parts. In
+# ant-eco-3 the first pass routed net21674 in two trees that meet only in
+# its driver's output pin (fanout21683/X); the extraction then left
+# place16117/A without wire parasitics, and the later passes kept the
+# wires, so sign-off's parasitics check failed on it (top-release-2).
+proc partially_extracted_nets {report} {
+  set nets {}
+  if {![file exists $report]} {
+    return $nets
+  }
+  set handle [open $report]
+  set partial 0
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^Found [0-9]+ } $line]} {
+      set partial [regexp {partially unannotated} $line]
+    } elseif {$partial && [regexp {^ (\S+)$} $line -> driver]} {
+      set object [get_pins -quiet $driver]
+      if {$object eq ""} {
+        set object [get_ports -quiet $driver]
+      }
+      if {$object eq ""} {
+        error "parasitics: driver $driver of $report not found"
+      }
+      set name [[sta::sta_to_db_net [get_nets -of_objects $object]] getName]
+      if {$name ni $nets} {
+        lappend nets $name
+      }
+    }
+  }
+  close $handle
+  return $nets
+}
 set touched 0
 dict for {name signature} [net_signatures $block] {
   if {[dict exists $before $name] && [dict get $before $name] eq $signature} continue
@@ -251,6 +283,12 @@ dict for {name signature} [net_signatures $block] {
 }
 set previous_report $reports/[file rootname [file tail $::env(STAGE_IN)]]_drc.rpt
 set previous_nets [violating_nets $previous_report]
+set previous_annotation $reports/[file rootname [file tail $::env(STAGE_IN)]]_annotation.rpt
+foreach name [partially_extracted_nets $previous_annotation] {
+  if {$name ni $previous_nets} {
+    lappend previous_nets $name
+  }
+}
 foreach name $previous_nets {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -261,7 +299,7 @@ foreach name $previous_nets {
   }
 }
 if {[llength $previous_nets]} {
-  puts "eco: [llength $previous_nets] nets of the pass before's routing violations routed again: $previous_nets"
+  puts "eco: [llength $previous_nets] nets of the pass before's routing violations or partial extraction routed again: $previous_nets"
 }
 puts "eco: $touched nets routed again"
 global_route -end_incremental {*}[expr {$top_routing_layer eq "TopMetal1" ? {-allow_congestion} : {}}]
@@ -367,6 +405,8 @@ puts "eco: [check_antennas -report_file $antenna_report] antenna nets and [routi
 write_db $::env(STAGE_OUT)
 
 read_extracted_parasitics $spef_root
+report_parasitic_annotation -report_unannotated > $reports/${stage_name}_annotation.rpt
+puts "eco: [llength [partially_extracted_nets $reports/${stage_name}_annotation.rpt]] nets with partial parasitics"
 report_corners $stage_name
 report_design_area
 puts "instances: [llength [$block getInsts]]"
