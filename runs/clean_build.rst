@@ -31,7 +31,12 @@ Attempts
 - clean-8 (57d87b5) was stopped in the partition's ECO, when ant-eco-2
   showed that its change to the ECO did not address the refused guides.
 - clean-9 (5e29be3) carries the antenna repair on the global route and the
-  ECO's congestion allowance for the antenna rounds. See below.
+  ECO's congestion allowance for the antenna rounds. Its partition ended
+  ``SIGNOFF PASS nce_part: 31 passed``; the machine was replaced while its
+  top was in the ECO passes, and its build folder was lost. Its top's first
+  ECO pass was byte for byte ant-eco-3's (below).
+- clean-10 (4d4491e) adds the ECO's reroute of partially extracted nets.
+  See below.
 
 Antenna repair on the global route
 ----------------------------------
@@ -111,6 +116,70 @@ does not converge on an input port's net. Setup at the slow corner ended
 at -0.638 ns, on the core reset's recovery paths into the stream
 controllers (``fanout21690``, an ``sg13g2_buf_1`` driving eight loads with a
 1.98 ns slew), which the later passes repair.
+
+ant-eco-3 then ran the three later passes and the final stage:
+
+::
+
+    eco: 147 nets routed again
+    eco: 0 antenna nets and 0 routing violations left
+    timing 9_2_shift fast: setup wns 0.000 tns 0.000, worst 18.460, hold wns 0.000 tns 0.000, worst 0.060
+    eco: 55 drivers over a slew or capacitance limit upsized, 5 buffered (report build/nce_top/reports/9_3_repair_upsized.rpt)
+    eco: 442 nets routed again
+    eco: 0 antenna nets and 0 routing violations left
+    timing 9_3_repair slow: setup wns 0.000 tns 0.000, worst 0.023, hold wns 0.000 tns 0.000, worst 0.201
+    eco: 4 drivers over a slew or capacitance limit upsized, 1 buffered (report build/nce_top/reports/9_4_electrical_upsized.rpt)
+    eco: 0 antenna nets and 0 routing violations left
+    timing final slow: setup wns 0.000 tns 0.000, worst 0.023, hold wns 0.000 tns 0.000, worst 0.201
+    timing final fast: setup wns 0.000 tns 0.000, worst 1.860, hold wns 0.000 tns 0.000, worst 0.054
+
+Its first pass's database is byte for byte that of clean-9 (Attempts), so
+this is clean-9's top a little over an hour ahead of it. top-release-2 is
+``signoff run signoff/nce_top.toml --release`` on it:
+
+::
+
+    FAIL  antenna      1 of 2 items passed, 86 s
+            fail pending/nets: nothing fails under the pending row nce_top:antenna:nets: remove the row
+    FAIL  parasitics   0 of 3 items passed, 189 s
+            fail slow_1p08V_125C: 1 of 48464 loaded nets have no or partial parasitics (unrouted or open?): net21674
+    FAIL  slack        36 of 37 items passed, 197 s
+            fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending row nce_top:slack:setup/func/slow_1p08V_125C: remove the row
+    FAIL  routing      6 of 7 items passed, 760 s
+    FAIL  lvs          12 of 13 items passed, 1160 s
+    PASS  drc          3 of 3 items passed, 1213 s
+    FAIL  mutants      1 of 2 items passed, 1306 s
+            fail all: 73.333 % (at least 85), 22 of 30 caught (0 others proved equivalent)
+    FAIL  record       17 of 18 items passed, 0 s
+            fail excepted_endpoints: 742, recorded as 740 (within 0.02)
+    figures: ... setup_slack_ns=0.02978 hold_slack_ns=0.053747 ...
+    SIGNOFF FAIL nce_top (not signed off): 24 passed; failed: mutants, routing, antenna, lvs, parasitics, slack, record
+
+Antennas, routing, LVS, setup and hold passed; their four pending rows
+failed only because nothing failed under them. The real misses were one
+net's parasitics, the record of the excepted endpoints (742 against 740),
+and the main bench's mutants, which bind at a release (runs/mutants.rst).
+
+net21674 (``fanout21683/X`` to ``_29399_/A1``, ``place16117/A`` and six
+diodes) was routed by the first pass in two trees that meet only in the
+driver's Metal1 output pin, one from each of two Via1 on it. LVS sees the
+pin join them, but the extraction keeps ``place16117/A`` apart from the
+driver, in the flow's SPEF of every pass as in sign-off's, and OpenSTA's
+``report_parasitic_annotation`` lists it as the one partially annotated
+driver. The later passes did not touch the net. At 4d4491e each ECO pass
+writes that report after its extraction, and the next pass routes the
+nets of its partially annotated drivers again. ant-eco-4 reran passes 2
+to 4 and the final stage on ant-eco-3's first pass with it (the first
+pass's report written by the same command in a session of its own):
+
+::
+
+    eco: 1 nets of the pass before's routing violations or partial extraction routed again: net21674
+
+The machine was replaced while ant-eco-4's later passes and its sign-off
+run, and clean-9's top, were still running, and their build folders were
+lost with it, so neither has a result. The rerouted net's extraction is
+therefore first judged in clean-10 (below).
 
 clean-7
 -------

@@ -1028,6 +1028,24 @@ table.
      - 
      - 0
      - 76%
+   * - top-release-2
+     - ``nce_top``
+     - release sign-off of ant-eco-3's final top: antenna, routing, LVS, DRC, setup and hold pass; fails on one net's partial parasitics (net21674), the excepted-endpoint record (742 against 740) and the main bench's mutants (22 of 30)
+     - +0.030
+     - 0
+     - +0.054 (fast)
+     - 
+     - 0
+     - 76.3%
+   * - ant-eco-4
+     - ``nce_top``
+     - ECO passes 2 to 4 on ant-eco-3's first pass with the partial-extraction reroute: net21674 routed again; lost with the machine before its sign-off ended
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -1046,6 +1064,6 @@ Records
 - ``top_timing_compare.rst``: timing-compare-1, why the flow, the sign-off and flat timing disagree on the top's hold, the flat script's fix and the ECO's hold margin
 - ``handoff_views.rst``: views-1 to views-3, view-test-2, the top's abstract and timing views, the SPEF of each corner, the view checks and their bad inputs
 - ``top_closure_classes.rst``: top-place-11 to top-eco-6 and part-route-1, the top's misses of top-signoff-1 class by class
-- ``clean_build.rst``: clean-1 to clean-9, the release builds from a fresh clone, part-release-2, views-4, rr-test-1 to rr-test-3, ant-route-1 and ant-eco-1 to ant-eco-3
+- ``clean_build.rst``: clean-1 to clean-10, the release builds from a fresh clone, part-release-2, views-4, rr-test-1 to rr-test-3, ant-route-1, ant-eco-1 to ant-eco-4 and top-release-2
 - ``top_eco_passes.rst``: eco-test-1 to eco-test-9 and top-eco-7 to top-eco-13, the shift-mode hold pass, RSZ-0074 and the final pass's slew and load repair
 - ``clock_trunk_ndr.rst``: top-ndr-1, a non-default rule on the top's tree root nets
