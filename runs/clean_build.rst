@@ -181,6 +181,33 @@ run, and clean-9's top, were still running, and their build folders were
 lost with it, so neither has a result. The rerouted net's extraction is
 therefore first judged in clean-10 (below).
 
+clean-10
+--------
+
+``make signoff`` at commit 4d4491e, started at 12:09 on a fresh clone with
+an empty build folder on a new machine, beside a copy of the locked limits,
+with nothing else running but the runs named here. The kit script removed
+the withdrawn 1024x64's seven views. The partition reached its GDS at 12:48
+and its three timing views at 12:49, and its sign-off ended at 13:12:
+
+::
+
+    PASS  drc          3 of 3 items passed, 1318 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: ... synth_cells=16332 die_area_um2=1.3477e+06 core_area_um2=1.2984e+06 cell_area_um2=3.5061e+05
+      wire_length_um=1.0995e+06 power_mw=25.726 period_ns=9.71 setup_slack_ns=0.12469 hold_slack_ns=0.026505 ...
+    SIGNOFF PASS nce_part: 31 passed; not applicable: frozen, rebuilt, levels
+
+The figures equal clean-7's. part-release-3 is ``signoff run
+signoff/nce_part.toml --release`` on the same build (10 minutes, beside the
+top's placement):
+
+::
+
+    PASS  mutants      2 of 2 items passed, 597 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS nce_part: 31 passed; not applicable: frozen, rebuilt, levels
+
 clean-7
 -------
 

@@ -1046,6 +1046,15 @@ table.
      - 
      - 
      - 
+   * - rst-tree-1
+     - ``nce_top``
+     - clean-10's top from ``5_4_timed`` to the routing stage with a planned core reset tree (232 buffers, four levels, worst slew 0.456 ns): recovery +4.701 against +0.062, global-route overflow 0 against 28 tracks; ECO passes and sign-off not run
+     - -1.350
+     - -13.133
+     - 
+     - 0
+     - 0
+     - 
 
 Records
 -------
@@ -1061,6 +1070,7 @@ Records
 - ``top_closure.rst``: part-signoff-6 and the top from top-grt-9 to top-signoff-3, the corridors through bank A, the tree's branch points, the TopMetal1 pitch, the ECO and the top's first full sign-off
 - ``clip_flag.rst``: bench-3, bench-4 and clip-fault-1 to clip-fault-3, the clip-flag flip and its case
 - ``core_reset_timing.rst``: top-reset-sta-1 and reset-mask-1, the core reset's paths into the L1 output registers
+- ``reset_tree.rst``: rst-tree-1, a planned buffer tree for the top's core reset, tried on clean-10's top up to the routing stage
 - ``top_timing_compare.rst``: timing-compare-1, why the flow, the sign-off and flat timing disagree on the top's hold, the flat script's fix and the ECO's hold margin
 - ``handoff_views.rst``: views-1 to views-3, view-test-2, the top's abstract and timing views, the SPEF of each corner, the view checks and their bad inputs
 - ``top_closure_classes.rst``: top-place-11 to top-eco-6 and part-route-1, the top's misses of top-signoff-1 class by class
