@@ -19,7 +19,7 @@ nce_top,bench_redundant_macs_per_channel,8
 nce_top,cell_area_um2,816921
 nce_top,core_area_um2,9.1283e+06
 nce_top,die_area_um2,9.26156e+06
-nce_top,excepted_endpoints,740
+nce_top,excepted_endpoints,742
 nce_top,exceptions,14
 nce_top,hold_slack_ns,-0.101604
 nce_top,max_delays_ns,34.71
