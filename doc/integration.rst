@@ -57,20 +57,20 @@ shifted by the block's insertion delay:
      - Value
      - Run
    * - Clock insertion at the top's registers
-     - 3.33 ns, 0.71 ns of skew
-     - clean-6, sign-off
+     - 3.37 ns, 0.56 ns of skew
+     - clean-10, sign-off
    * - Arrival at the top's registers
-     - 2.91 to 3.66 ns, 3.33 ns mean
-     - clean-6, targets report
+     - 3.01 to 3.61 ns, 3.35 ns mean
+     - clean-10, targets report
    * - Arrival at the partitions' registers through the top
-     - 2.89 to 3.47 ns
-     - clean-6, targets report
+     - 3.00 to 3.46 ns
+     - clean-10, targets report
    * - Arrival at the APB registers (``pclk_i``)
-     - 3.47 to 3.52 ns, 3.50 ns mean
-     - clean-6, targets report
+     - 3.49 to 3.56 ns, 3.53 ns mean
+     - clean-10, targets report
 
 Sign-off's clocks check, which holds the registers on port paths near that
-mean, passed in top-signoff-1, clean-4 and clean-6. The chip's L1 clock must be balanced to the
+mean, passed in top-signoff-1, clean-4, clean-6 and clean-10. The chip's L1 clock must be balanced to the
 insertion, or the difference taken from its 6.3 ns. A chip that times the
 block by its Liberty view needs no separate figure: the arcs count from the
 ``clk_i`` pin and contain the insertion delay, and ``min_clock_tree_path``
@@ -87,15 +87,15 @@ the crossing of the top's chain 0 behind its lockup latch among them, so
 the two trees must reach their registers at the same time, and the chip
 must deliver the scan clock to both pins without skew. The tree of
 ``pclk_i`` therefore starts with a chain of 22 buffers that brings its mean
-arrival to that of ``clk_i``: 3.453 ns against 3.392 ns at the slow corner
-and 1.622 ns against 1.628 ns at the fast one (clean-6, tree stage). Before
+arrival to that of ``clk_i``: 3.445 ns against 3.402 ns at the slow corner
+and 1.616 ns against 1.625 ns at the fast one (clean-10, tree stage). Before
 the chain, 194 to 258 endpoints of mode shift missed hold by up to
 1.407 ns (top-signoff-1); in clean-4 one path missed, from ``scan_in_i[0]``
 to the head of chain 0, by 0.102 ns at the fast corner: sign-off read the
 core tree's mean arrival 0.22 ns earlier on the extracted clock wires than
 the tree stage had on estimated ones. An ECO pass in mode shift after
-routing now repairs shift-mode hold on the extracted wires, and clean-6
-meets it by 0.021 ns at the fast corner. The chain adds the same delay to every APB port
+routing now repairs shift-mode hold on the extracted wires, and clean-10
+meets it by 0.054 ns at the fast corner. The chain adds the same delay to every APB port
 arc in the timing views, since the APB budgets count from the APB
 registers' own mean arrival.
 
@@ -113,7 +113,7 @@ registers' own mean arrival.
      - 303 to 306
 
 The lengths are those of the scan shift simulation on the final databases
-of clean-6. A pattern takes as many shift cycles as
+of clean-10. A pattern takes as many shift cycles as
 the longest chain has flops.
 
 Power
@@ -139,14 +139,14 @@ fed where the top's TopMetal2 straps cross them.
      - the crossings with the top's TopMetal2 straps
      - 0.08% (0.96 mV)
      - 1.5%
-     - clean-6
+     - clean-10
    * - ``nce_top``
      - both ends of every TopMetal2 strap
-     - 0.20% (2.38 mV)
+     - 0.24% (2.87 mV)
      - 1.5%
-     - clean-6
+     - clean-10
 
-The drops add up to 0.28%. The chip's own drop up to the ends of the straps
+The drops add up to 0.32%. The chip's own drop up to the ends of the straps
 comes on top of that and is not part of either figure. A strap fed at one
 end only was not measured.
 
@@ -212,8 +212,8 @@ build/handoff/nce_top. The corners are slow (1.08 V, 125 C), typical
   against its netlist's timing at its corner, within 5 ps, and writes no
   MANIFEST when a check fails. In views-2 every view agreed within 0.1 ps;
   in views-3 (clean-6) the partition's did not, from the output load above;
-  clean-7's partition views agreed within 0.1 ps at each corner (views-4).
-  No hand-off folder has been written from a signed-off top.
+  clean-7's partition views agreed within 0.1 ps at each corner (views-4),
+  and in views-5 (clean-10) every view of both levels did.
 - The kit script builds the platform copy without the withdrawn
   RM_IHPSG13_1P_1024x64_c2_bm_bist. Every build runs it first, and the chip's
   flow should run it too, so that nothing can instantiate that macro.

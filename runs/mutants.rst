@@ -205,5 +205,16 @@ over all modules, each with why the main bench does not show it:
   ``u_part2``, whose extra loads are overwritten before the copy into the
   active registers.
 
-No directed case was added for them in this session. The partition's
+No directed case was added for them. The partition's
 release run (part-release-1) passed its mutant check.
+
+clean-10
+--------
+
+The top's sign-off in clean-10 (runs/clean_build.rst) gives the main
+bench alone 73.3% over all modules (22 of 30) and 80.0% in control logic
+(16 of 20), with mutant 98 of the control draw set aside by the check's
+rule (idle RAM pins, unused reads or scan mode) and redrawn. With both
+benches the check passed; the survivors of both are 8, 10 and 17 over all
+modules and 99, 101 and 107 in control logic, as in mutants-5. The release bar of 26 of 30
+for the main bench alone is therefore still missed by four.
