@@ -92,6 +92,12 @@ routing.
      - -1.350 / -13.133
      - 
 
+The record of ant-route-1 (runs/clean_build.rst) put that stage's
+-1.939 ns on a recovery path of the core reset. Read on clean-10's
+routing-stage database, which repeats ant-route-1's, the -1.939 ns path
+runs from ``out_groups[2]`` to ``perf_cycles_q[14]``, and the recovery
+checks meet by +0.062 ns; the earlier attribution was not checked again.
+
 Removal at the fast corner after routing was +0.588 ns in clean-10 and
 +0.601 ns with the tree. The tree costs 1,806 um2 of buffers, and the
 routed wire length fell from 4.95e6 to 4.90e6 um; the routing stage left
