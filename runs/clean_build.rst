@@ -208,6 +208,133 @@ top's placement):
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS nce_part: 31 passed; not applicable: frozen, rebuilt, levels
 
+The top's flow ran from 13:12 to 16:16: synthesis to detailed placement in
+10 minutes, the tree at 13:27, the routing stage at 13:55, and the four
+ECO passes and the final stage in 2 h 20 min, most of it in the first
+pass's six antenna rounds. Its lines repeat ant-route-1's and ant-eco-3's
+up to the second pass, where the partially extracted net was routed again:
+
+::
+
+    overflow in the named regions 28 tracks                      (global route)
+    timing route slow: setup wns -1.939 tns -111.452, worst -1.939, hold wns 0.000 tns 0.000, worst 0.135
+    eco: 694 nets routed again
+    eco: 1 antenna nets and 0 routing violations left
+    eco: 1 nets with partial parasitics
+    timing 9_1_eco slow: setup wns -0.638 tns -3.806, worst -0.638, hold wns 0.000 tns 0.000, worst 0.128
+    eco: 1 nets of the pass before's routing violations or partial extraction routed again: net21674
+    eco: 148 nets routed again
+    eco: antenna round 1, 2 nets over the ratio, 0 routing violations
+    eco: 0 antenna nets and 0 routing violations left
+    eco: 0 nets with partial parasitics
+    eco: 55 drivers over a slew or capacitance limit upsized, 5 buffered (report build/nce_top/reports/9_3_repair_upsized.rpt)
+    eco: 442 nets routed again
+    eco: 0 antenna nets and 0 routing violations left
+    eco: 0 nets with partial parasitics
+    eco: 4 drivers over a slew or capacitance limit upsized, 1 buffered (report build/nce_top/reports/9_4_electrical_upsized.rpt)
+    eco: 0 antenna nets and 0 routing violations left
+    eco: 0 nets with partial parasitics
+    timing final slow: setup wns 0.000 tns 0.000, worst 0.023, hold wns 0.000 tns 0.000, worst 0.201
+    timing final fast: setup wns 0.000 tns 0.000, worst 1.860, hold wns 0.000 tns 0.000, worst 0.054
+
+Top, sign-off (``make signoff``'s own run, 16:16 to 17:22, beside the
+runs below, with its rule decks at 3,951 s):
+
+::
+
+    FAIL  antenna      1 of 2 items passed, 147 s
+            fail pending/nets: nothing fails under the pending row nce_top:antenna:nets: remove the row
+    PASS  parasitics   3 of 3 items passed, 243 s
+    PASS  electrical   19 of 19 items passed, 244 s
+    FAIL  slack        36 of 37 items passed, 266 s
+            fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending row nce_top:slack:setup/func/slow_1p08V_125C: remove the row
+    FAIL  routing      6 of 7 items passed, 669 s
+            fail pending/*: nothing fails under the pending row nce_top:routing:*: remove the row
+    PASS  ir           2 of 2 items passed, 1000 s
+    PASS  mutants      2 of 2 items passed, 1293 s
+            note: all: 73.3% by the design's own bench alone, which is what binds at a release
+    FAIL  lvs          12 of 13 items passed, 1358 s
+            fail pending/*: nothing fails under the pending row nce_top:lvs:*: remove the row
+    PASS  drc          3 of 3 items passed, 3951 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    FAIL  record       17 of 18 items passed, 0 s
+            fail excepted_endpoints: 742, recorded as 740 (within 0.02)
+    figures: ... synth_cells=37769 die_area_um2=9.2616e+06 core_area_um2=9.1283e+06 cell_area_um2=8.158e+05
+      wire_length_um=4.0527e+06 power_mw=139.83 period_ns=9.71 setup_slack_ns=0.02978 hold_slack_ns=0.053747
+      timed_endpoints=24572 exceptions=14 excepted_endpoints=742 max_delays_ns=34.71 aspect_ratio=1.4184
+    SIGNOFF FAIL nce_top (not signed off): 26 passed; failed: routing, antenna, lvs, slack, record; not applicable: frozen, rebuilt, faults
+
+The partial parasitics of top-release-2 are gone: the parasitics check
+passed. Every check of the layout passed; the four pending rows failed
+because nothing now fails under them, and the record because the count of
+excepted endpoints has been 742 since the top's ECO changes (top-release-2
+read the same), against 740 recorded from an earlier build. Placed cells
+49,453, utilization 76.3%, IR drop 0.239% (2.87 mV), clock latency
+3.367 ns with 0.564 ns of skew, 139.8 mW.
+
+At commit 0048aab the three rows were removed and the count was recorded
+by ``signoff run signoff/nce_top.toml --only exceptions --record`` on
+clean-10's build (``excepted_endpoints=742``); at a2d7611 the LVS row was
+removed too, which left signoff/pending empty, and the file was deleted.
+The other commits since 4d4491e add records, the routed picture and
+flow/nce_top/reset_tree.tcl with its procedures, which no make target
+runs; nothing that the flow reads changed, so clean-10's databases are
+those of a2d7611. top-signoff-4 is ``signoff run
+signoff/nce_top.toml`` on clean-10's build in a clone at a2d7611, from
+16:40 to 17:54 beside ``make signoff``'s own run:
+
+::
+
+    PASS  antenna      1 of 1 items passed, 189 s
+    PASS  parasitics   3 of 3 items passed, 463 s
+    PASS  electrical   19 of 19 items passed, 464 s
+    PASS  slack        36 of 36 items passed, 466 s
+    PASS  routing      6 of 6 items passed, 1088 s
+    PASS  lvs          12 of 12 items passed, 1564 s
+    PASS  mutants      2 of 2 items passed, 4402 s
+    PASS  drc          3 of 3 items passed, 4464 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS nce_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Every check passed, the record among them, with the figures of
+``make signoff``'s run above (setup +0.02978 ns, hold +0.053747 ns). This
+is the top's first SIGNOFF PASS.
+
+top-release-3, ``signoff run signoff/nce_top.toml --release`` in the same
+clone, was stopped at 17:05 in its rule decks, when three sign-off runs at
+once left 10 GB of the machine's memory free; its 14 checks up to then
+(lock to corners, routing, antenna, parasitics, electrical and slack
+among them) had passed. At a release the mutant figure is the main
+bench's alone, 22 of 30 against 26 in clean-10's own run
+(runs/mutants.rst), so that run would have failed on it.
+
+The project's checks ran on clean-10's databases twice: in ``make
+signoff`` after the top's sign-off, and from 17:07 in the clone at
+a2d7611 with their output in a folder of their own:
+
+::
+
+    xprop: PASS
+    scan shift: PASS 8 chains, 1006 shifts                        (partition, 303 to 306 flops a chain)
+    scan shift: PASS 40 chains, 2014 shifts                       (top, 635 to 642 flops, one lockup latch)
+    flat timing nce_top func slow: PASS                           setup +0.031, hold +0.128
+    flat timing nce_top shift slow: PASS                          setup +16.352, hold +0.127
+    flat timing nce_top func fast: PASS                           setup +1.850, hold +0.027
+    flat timing nce_top shift fast: PASS                          setup +18.413, hold +0.027
+    reset mask: PASS 103 of 103 L1 output registers held at 0 by core_rst_n (_32645_/Y) in mode func
+    withdrawn check: 8 files clean of RM_IHPSG13_1P_1024x64_c2_bm_bist
+
+``make signoff``'s own steps gave the same lines, the targets report
+``targets: PASS (0 missed)`` with ``static IR drop, partition and top
+added 0.08 + 0.24 = 0.32%``, and the last line:
+
+::
+
+    make signoff: 12 passed, 1 failed, 322 minutes
+
+The failed step is the top's sign-off above.
+
 clean-7
 -------
 

@@ -241,3 +241,27 @@ outputs' load, like the inputs' driving cell, only outside the view
 session. Since the top's sign-off reads the partition's views, clean-6's
 top was timed with partition outputs up to 17.8 ps late at the slow corner
 and 7.6 ps late at the fast one.
+
+make handoff on clean-10 (views-5)
+----------------------------------
+
+``make handoff`` in clean-10's checkout, on its final databases, ran from
+16:16 to 16:27 beside the top's sign-off. Every view check passed, and the
+manifest was written:
+
+::
+
+    abstract nce_part: PASS outline 1150.08 x 1171.8 um, 284 signal pins on ['Metal3', 'Metal5'], supply pins ['VDD', 'VSS'] on ['TopMetal1'], ...
+    timing view nce_part slow: PASS 918 arcs compared within 5 ps; largest differences: clock_to_output +0.1 ps at drn_data_o[35], ...
+    timing view nce_part typ: PASS 918 arcs compared within 5 ps; ...
+    timing view nce_part fast: PASS 918 arcs compared within 5 ps; ...
+    abstract nce_top: PASS outline 3624.48 x 2555.28 um, 348 signal pins on ['Metal2', 'Metal3', 'Metal5'], supply pins ['VDD', 'VSS'] on ['TopMetal2'],
+      obstructions on ['Metal1', 'Metal2', 'Metal3', 'Metal4', 'Metal5', 'TopMetal1'], ...
+    timing view nce_top slow: PASS 1027 arcs compared within 5 ps; largest differences: clock_to_output +0.1 ps at scan_out_o[0], ...
+    timing view nce_top typ: PASS 1027 arcs compared within 5 ps; ...
+    timing view nce_top fast: PASS 1027 arcs compared within 5 ps; ...
+    views: 0 checks failed
+    manifest: 23 files at 4d4491ebfcfa77dda5f1400562ec4caec4344324 in build/handoff/MANIFEST
+
+This is the first hand-off folder written from a top that passes its
+sign-off (runs/clean_build.rst, clean-10).

@@ -1046,6 +1046,60 @@ table.
      - 
      - 
      - 
+   * - clean-10
+     - both
+     - ``make signoff`` at 4d4491e from a fresh clone: partition SIGNOFF PASS; top SIGNOFF FAIL on four stale pending rows and the excepted-endpoint record alone, every layout check passed; own checks PASS
+     - +0.030
+     - 0
+     - +0.054 (fast)
+     - 28 tracks (global route)
+     - DRC and LVS clean
+     - 76.3%
+   * - top-record-1
+     - ``nce_top``
+     - ``signoff run --only exceptions --record`` on clean-10's build: excepted endpoints 742 recorded
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - top-signoff-4
+     - ``nce_top``
+     - ``signoff run`` on clean-10's build at a2d7611 (no pending row, record renewed): SIGNOFF PASS, 31 passed
+     - +0.030
+     - 0
+     - +0.054 (fast)
+     - 
+     - DRC and LVS clean
+     - 76.3%
+   * - top-release-3
+     - ``nce_top``
+     - ``signoff run --release`` on clean-10's build at a2d7611: stopped in its rule decks for memory, 14 checks passed up to then
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - part-release-3
+     - ``nce_part``
+     - ``signoff run --release`` on clean-10's partition: SIGNOFF PASS, 31 passed
+     - +0.125
+     - 0
+     - +0.027 (fast)
+     - 
+     - DRC and LVS clean
+     - 56.2%
+   * - views-5
+     - both
+     - ``make handoff`` on clean-10: both abstracts and all six timing views pass (within 0.1 ps), manifest of 23 files
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - rst-tree-1
      - ``nce_top``
      - clean-10's top from ``5_4_timed`` to the routing stage with a planned core reset tree (232 buffers, four levels, worst slew 0.456 ns): recovery +4.701 against +0.062, global-route overflow 0 against 28 tracks; ECO passes and sign-off not run
@@ -1072,8 +1126,8 @@ Records
 - ``core_reset_timing.rst``: top-reset-sta-1 and reset-mask-1, the core reset's paths into the L1 output registers
 - ``reset_tree.rst``: rst-tree-1, a planned buffer tree for the top's core reset, tried on clean-10's top up to the routing stage
 - ``top_timing_compare.rst``: timing-compare-1, why the flow, the sign-off and flat timing disagree on the top's hold, the flat script's fix and the ECO's hold margin
-- ``handoff_views.rst``: views-1 to views-3, view-test-2, the top's abstract and timing views, the SPEF of each corner, the view checks and their bad inputs
+- ``handoff_views.rst``: views-1 to views-3, views-5, view-test-2, the top's abstract and timing views, the SPEF of each corner, the view checks and their bad inputs
 - ``top_closure_classes.rst``: top-place-11 to top-eco-6 and part-route-1, the top's misses of top-signoff-1 class by class
-- ``clean_build.rst``: clean-1 to clean-10, the release builds from a fresh clone, part-release-2, views-4, rr-test-1 to rr-test-3, ant-route-1, ant-eco-1 to ant-eco-4 and top-release-2
+- ``clean_build.rst``: clean-1 to clean-10, the release builds from a fresh clone, part-release-2, part-release-3, top-record-1, top-signoff-4, top-release-3, views-4, rr-test-1 to rr-test-3, ant-route-1, ant-eco-1 to ant-eco-4 and top-release-2
 - ``top_eco_passes.rst``: eco-test-1 to eco-test-9 and top-eco-7 to top-eco-13, the shift-mode hold pass, RSZ-0074 and the final pass's slew and load repair
 - ``clock_trunk_ndr.rst``: top-ndr-1, a non-default rule on the top's tree root nets
