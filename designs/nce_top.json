@@ -61,7 +61,7 @@
       "+test=saturation,saturation_recovered",
       "+test=step_index",
       "+test=mode_refusal,weights_after_reset",
-      "+test=core_reset,core_reset_window",
+      "+test=core_reset,core_reset_window,core_reset_twice",
       "+test=apb_reset,apb_reset_payload",
       "+test=grants",
       "+test=registers"

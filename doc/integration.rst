@@ -39,9 +39,12 @@ Resets
 - ``presetn_i`` may be asserted at any time and is released through a
   synchronizer on ``pclk_i``.
 - After a core reset, however short, the block takes register accesses again
-  only once its APB side has seen that reset, a handshake of a few cycles of
-  each clock that needs both running. A transfer before then completes with
-  ``PSLVERR`` and has no effect.
+  only once its APB side has seen that reset. The handshake needs both clocks
+  running and, after an idle reset at 103 and 40 MHz, ends 307 to 351 ns
+  after the core reset does (the reference model's figure). A transfer
+  before then completes with ``PSLVERR`` and has no effect. Each core reset
+  needs a handshake of its own, also one that follows the last within a few
+  cycles.
 - Both may be driven from outside the block's clock domains. Their setup
   arcs in the timing views (up to 5.6 ns for ``rst_ni`` at the slow corner,
   views-2) come from the reset bypass of test mode, which drives every

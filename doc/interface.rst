@@ -289,6 +289,11 @@ Where requests meet
    * - APB transfer while the core is not ready (from the core reset until
        the APB side has seen it)
      - ``PSLVERR``, no effect
+   * - Core reset soon after another, while the APB side's view still shows
+       the core as it was between the two
+     - the core is ready again only once the APB side has seen the second
+       reset; a transfer launched on that view completes with ``PSLVERR`` and
+       has no effect
    * - APB reset during a transfer
      - the access takes effect once or not at all, with its own direction,
        address and data; the next transfer waits for the idle handshake

@@ -372,3 +372,202 @@ the loader refill it under the replay, and the ownership check fails. One guard
 of the model's own structure, a second committed tile while the words of the
 previous one still enter the write buffer, is not among the mutants. It failed
 once while the pipeline model was written.
+
+Reset handshake
+---------------
+
+We check the register handshake and the reset handshake between the APB side
+and the core (specification, Clocks and resets) with ``model/handshake.py``,
+an explicit-state explorer in Python. ``model/tests/test_handshake.py`` runs
+it under ``make ci-model``, and ``python3 model/handshake.py`` runs one
+combination of report, window and bounds from the command line.
+
+The explorer holds the flops of ``nce_apb_if`` and the handshake flops of
+``nce_regs``, with the reset values and loading conditions of the RTL. On the
+core side these are the request and echo synchronizers, the count of edges
+since the core reset, the epoch bit, the count of matches, the ready flag, the
+acknowledge and the error flag. On the APB side they are the ready, epoch and
+acknowledge synchronizers, the request, the echo, ``PREADY`` and ``PSLVERR``.
+One step is one rising edge of ``clk_i`` or of ``pclk_i``. Edges come in any
+order, so the runs cover any ratio of the two clocks and either clock stopped
+for a while. A core reset begins just after a ``clk_i`` edge and ends just
+after a later one, so the shortest holds the core through one edge. An APB
+reset is asserted at any time and holds the APB side through two ``pclk_i``
+edges. The APB master starts a read or write of one register whenever it is
+idle. Address, data and read data are reduced to the number of the transfer
+that they belong to.
+
+The first stage of a synchronizer may take the old value when its input has
+changed since the previous edge of its own clock (window "since edge"). The
+narrower window "at change" allows the old value only while the change comes
+from the latest edge of the sending clock. In both, a value that a core flop
+holds between a ``clk_i`` edge and the core reset just after it may be taken
+by the next ``pclk_i`` edge.
+
+After an APB reset that cuts a request, the first working ``pclk_i`` edge
+comes only after the fourth ``clk_i`` edge. Since that edge is at least two
+``pclk_i`` periods after the reset, this holds while two ``pclk_i`` periods
+exceed four ``clk_i`` periods, that is for ``pclk_i`` below about 51 MHz at
+the core's 103 MHz (50 ns against 39 ns at 40 MHz). With the bound lowered to
+the third ``clk_i`` edge the explorer completes the next transfer on the
+acknowledge of the cut request's access (one APB reset, 39 steps in the wider
+window and 38 in the narrower). The explorer therefore supports ``pclk_i`` up
+to about 51 MHz and not up to the limit of about 137 MHz in the specification
+(APB reset alone).
+
+Ghost state records the accesses of each transfer and, for each sampled value
+of the ready flag, whether it was taken after the latest core reset began. The
+properties are:
+
+- A transfer that completes with ``PSLVERR`` has had no access since the
+  latest core reset began.
+- A transfer that completes without ``PSLVERR`` has had one access and loads
+  its error flag, which has not moved since the previous ``pclk_i`` edge.
+- No transfer gets a second access or an access after it completed, and an
+  access uses its own transfer's payload.
+- No access is made for a request launched on a view of the ready flag sampled
+  before the latest core reset began.
+- With both clocks running, at most three edges of one in a row, no further
+  reset and the master opening a transfer whenever it is idle, each path from
+  each reachable state comes to a transfer that completes without
+  ``PSLVERR``.
+
+The report that the explorer checks is the design's epoch echo. The core
+reset clears the epoch bit, the core sets it to the inverse of the
+synchronized echo at the third edge after the reset, inverts it at the first
+two matches and becomes ready at the third. The APB side copies the
+synchronized bit into its echo while its view shows not ready and it holds no
+request. Three other reports are kept as inputs that must fail, so that the
+properties are seen to catch a launch on a stale view:
+
+- A level, high while the APB side's view shows not ready and it holds no
+  request. A level still high from an earlier reset completes the handshake
+  of a later core reset that the APB side has not yet seen.
+- An epoch bit cleared by the core reset, with the core ready at the first
+  match. An echo copied from a sample taken before the latest core reset
+  matches at once and completes the handshake.
+- An epoch bit without reset, which the APB side copies only while a valid
+  flag from the core reads high. The APB side copies the bit and the flag as
+  sampled just before a core reset, and since the reset leaves the bit as it
+  was, that copy completes the handshake.
+
+In each, a transfer launched on a view of the ready flag from before the
+latest core reset then gets an access. The test runs these three in the
+narrower window, in which they fail already. With the match count edited so
+that the epoch echo becomes ready at the second match, the explorer finds the
+same kind of launch in 31 steps in the wider window (two core resets, or one
+core reset and one APB reset) and none in the narrower one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (resets after power-up, 2 transfers)
+     - Window
+     - States
+     - Time (s)
+     - Result
+   * - Level report, 2 core resets (test)
+     - at change
+     - 7,312
+     - 0.2
+     - stale launch, 19 steps
+   * - Cleared epoch bit, ready at the first match, 2 core resets (test)
+     - at change
+     - 18,258
+     - 0.7
+     - stale launch, 26 steps
+   * - Epoch bit with valid flag, 1 core reset, 1 APB reset (test)
+     - at change
+     - 34,678
+     - 1.2
+     - stale launch, 28 steps
+   * - Epoch echo, 2 core resets (test)
+     - since edge
+     - 79,132
+     - 3.3
+     - pass
+   * - Epoch echo, 2 core resets (test)
+     - at change
+     - 39,602
+     - 1.5
+     - pass
+   * - Epoch echo, 1 core reset, 1 APB reset (test)
+     - since edge
+     - 137,305
+     - 5.7
+     - pass
+   * - Epoch echo, 1 core reset, 1 APB reset (test)
+     - at change
+     - 75,713
+     - 3.0
+     - pass
+   * - Epoch echo, 1 core reset, liveness (test)
+     - since edge
+     - 13,307 (82,567 nodes)
+     - 5.6
+     - pass, at most 159 edges
+   * - Epoch echo, 1 core reset, liveness (test)
+     - at change
+     - 9,827 (59,065 nodes)
+     - 4.0
+     - pass, at most 141 edges
+   * - Epoch echo, 1 APB reset, liveness (test)
+     - since edge
+     - 9,242 (51,910 nodes)
+     - 3.7
+     - pass, at most 159 edges
+   * - Epoch echo, 1 APB reset, liveness (test)
+     - at change
+     - 7,055 (37,502 nodes)
+     - 2.4
+     - pass, at most 141 edges
+   * - Epoch echo, 2 core resets, liveness
+     - since edge
+     - 79,132 (408,620 nodes)
+     - 19.6
+     - pass, at most 159 edges
+   * - Epoch echo, 2 core resets, liveness
+     - at change
+     - 39,602 (210,384 nodes)
+     - 9.0
+     - pass, at most 141 edges
+   * - Epoch echo, 1 core reset, 1 APB reset, liveness
+     - since edge
+     - 137,305 (746,843 nodes)
+     - 37.4
+     - pass, at most 159 edges
+   * - Epoch echo, 1 core reset, 1 APB reset, liveness
+     - at change
+     - 75,713 (411,268 nodes)
+     - 18.3
+     - pass, at most 141 edges
+   * - Epoch echo, 2 core resets, 1 APB reset, liveness
+     - since edge
+     - 500,626 (2,460,587 nodes)
+     - 136.7
+     - pass, at most 159 edges
+   * - Epoch echo, 2 core resets, 1 APB reset, liveness
+     - at change
+     - 214,693 (1,089,658 nodes)
+     - 53.2
+     - pass, at most 141 edges
+   * - Epoch echo, 3 core resets, liveness
+     - since edge
+     - 216,689 (1,015,972 nodes)
+     - 55.2
+     - pass, at most 159 edges
+   * - Epoch echo, 3 core resets, liveness
+     - at change
+     - 86,608 (432,024 nodes)
+     - 20.3
+     - pass, at most 141 edges
+
+The runs marked (test) are those of the test, which stops each safety run at
+its first violation and takes about 35 s. The other runs were made once from
+the command line. A liveness result gives the most edges from a reachable
+state to a completed transfer. Times were taken on a shared machine and vary
+by about a third.
+We did not run three transfers, two APB resets, three core resets with an APB
+reset or a liveness ratio other than three. The explorer is written by hand
+from the RTL and is not linked to it, so a change of the handshake in either
+module needs the same change here.

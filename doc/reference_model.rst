@@ -11,7 +11,7 @@ and the expected port trace that the testbench checks cycle by cycle.
   L1 memory, grant pattern, APB master and reset inputs).
 - ``model/hsiao.py`` holds the Hsiao (72,64) code with the columns of the
   specification's data layout.
-- ``model/gen_cases.py`` writes ``tests/cases/NAME/`` for the twenty-six cases.
+- ``model/gen_cases.py`` writes ``tests/cases/NAME/`` for the twenty-seven cases.
   ``--check`` regenerates them into a scratch folder and fails on any
   difference from the committed files.
 - ``model/tests/`` holds the model's own tests
@@ -145,9 +145,18 @@ Every latency sits in one block of named constants at the top of
      - 1
      - ``BUSY`` low with ``DONE`` or the error bit from the cycle after the last
        grant, or after the cycle in which the stopped job ends
+   * - ``EPOCH_EDGE``
+     - 3
+     - the epoch bit is loaded from the inverted echo at the third edge after
+       the core reset ends
+   * - ``EPOCH_ROUNDS``
+     - 2
+     - matches of echo and epoch bit that invert the bit, before the match
+       that makes the core ready
 
-Both synchronizers of the handshake and both reset synchronizers have two
-stages, as the specification gives them, and are modelled flop by flop.
+The synchronizers of the request, the acknowledge, the ready flag, the epoch
+bit and the echo, and both reset synchronizers, have two stages, as the
+specification gives them, and are modelled flop by flop.
 
 Readings of open points
 -----------------------
@@ -177,16 +186,17 @@ reading below. Each is a named constant or one place in the code.
   at every core edge at which the synchronized request is low, and hold
   through the core reset.
 - The APB side's view of the core is the core's ready flag through two
-  ``pclk_i`` stages, which ``presetn_i`` sets to 1. It falls two ``pclk_i``
-  edges after the core reset begins. At each ``pclk_i`` edge the APB side
-  reports the reset as seen when its view showed not ready and it held no
-  request. The report passes two ``clk_i`` stages that the core reset holds at
-  0, and the core becomes ready at the third ``clk_i`` edge after the report
-  rises, or after the core reset ends if that is later. The view rises two
-  ``pclk_i`` edges after that. After a long reset the view thus follows the
-  end of the core reset by three core edges more than a plain synchronizer
-  would, and after a 5 ns reset it also waits for the APB side to see the
-  reset at all.
+  ``pclk_i`` stages, which ``presetn_i`` sets to 1, so it falls two ``pclk_i``
+  edges after the core reset begins. The epoch bit (``Engine.epoch``) and the
+  APB side's echo of it (``ApbSide.echo``) follow the specification. The core
+  loads the bit at ``EPOCH_EDGE``, inverts it at the first two matches with
+  the synchronized echo and becomes ready at the third. When the APB side
+  has copied the cleared bit before the core first samples the echo, which
+  is the usual case, the core becomes ready 27 to 32 core edges after its
+  reset ends, and the view shows ready from the 13th to the 15th ``pclk_i``
+  edge after that end (307 to 351 ns). After a short reset the copy of the
+  cleared bit can make the first match, and the view shows ready from the
+  10th to the 13th ``pclk_i`` edge.
 - The held address, direction and write data have no reset, so a request
   still seen by the core after an APB reset carries the cut transfer.
 - The APB side checks its view of the core in every cycle of the access
@@ -233,10 +243,10 @@ Runs
    * - ``perf_workload``
      - 16 in, 16 out, 8 x 32 outputs, performance mode with reload,
        ``PERF_CYCLES`` 9,216, figure 16.00, interrupt and W1C
-     - 9,989
+     - 10,007
    * - ``redundant_workload``
      - the same layer in redundancy mode, ``PERF_CYCLES`` 18,432, figure 8.00
-     - 19,201
+     - 19,219
    * - ``ecc``
      - single-bit errors at all 72 bit positions in the weights of each
        partition and over the 72 input words, corrected and counted in both
@@ -244,16 +254,16 @@ Runs
        decoders report in one cycle. Then a double-bit input error stops a job
        with ``ERR_UE`` after four committed tiles, and the counters are read
        and cleared
-     - 6,307
+     - 6,325
    * - ``replay``
      - ``DIAG`` flips in tile 0, in the last tile of bank 0's first row (tile 3)
        and in the last tile of the job, timed from the model's schedule; exact
        results and ``MISMATCH_COUNT`` 3
-     - 1,637
+     - 1,652
    * - ``replay_limit``
      - ``DIAG.PERSIST`` stops a job with ``ERR_REPLAY`` after three mismatches,
        then the same job runs clean without reload
-     - 975
+     - 993
    * - ``saturation``
      - 56 and 64 input channels with operands +127 and -128 in all four sign
        pairs; 8,257,536 exact, saturation both ways, ``SAT`` read. Then sums
@@ -262,19 +272,19 @@ Runs
        and one past them (``SAT`` 1). Last, 128 tiles each take a single PE one
        past a limit, every PE once per sign, with ``SAT`` read and cleared
        after each commit
-     - 99,940
+     - 99,958
    * - ``step_index``
      - weights 1 and activation bytes equal to the step index of the first
        tile's column 0, (3y + x) * ``IN_GROUPS`` + g, in both modes and with 1
        and 2 input groups. Then weight images of 576 words per partition, which
        reach the upper 512 x 64 macro, in both modes (``IN_GROUPS`` 4 and
        ``OUT_GROUPS`` 8 in performance mode, 2 and 8 in redundancy mode)
-     - 8,470
+     - 8,488
    * - ``mode_refusal``
      - ``ERR_MODE`` with no resident weights and for both mode changes, no
        request and no fault pulse; START, ``CTRL``, ``DIMS`` and ``OADDR``
        writes while busy refused with ``PSLVERR``
-     - 1,562
+     - 1,580
    * - ``core_reset``
      - ``rst_ni`` pulses of 5, 20 and 40 ns at seven points of a START
        handshake, each leaving ``STATUS`` at 0, with ``PSLVERR`` for every START
@@ -282,13 +292,13 @@ Runs
        points within a cycle that presents a write, accesses one cycle before
        and in the first cycle after the reset view clears, a request already
        high when the reset ends, and a clean job
-     - 4,652
+     - 5,231
    * - ``apb_reset``
      - ``presetn_i`` pulses during a job: a write cut before its request rises
        (no effect), a write cut after the core performed it (one effect), and
        a reset between transfers, each followed by an access in the first cycle
        after it; the job ends normally
-     - 1,014
+     - 1,032
    * - ``grants``
      - a fixed-seed grant pattern with dense, blocked and sparse stretches that
        stalls tiles on the bank and on the write buffer in each mode
@@ -299,27 +309,45 @@ Runs
        of nine refused descriptors, odd ``OUT_GROUPS`` accepted in redundancy
        mode, a counter clear and a ``STATUS`` W1C each in the cycle of the event
        that sets them
-     - 3,161
+     - 3,174
    * - ``case_bank_release``
      - redundancy mode, 224 input channels, one 4-pixel tile per row and three
        rows, ``DIAG`` on tile 0, the last reader of bank A. The fill of row 1
        has ended before the mismatch, and the first read of row 2's fill is
        chosen in C+1 of the replayed tile's commit
-     - 10,859
+     - 10,875
    * - ``core_reset_window``
      - ``rst_ni`` falling 0.15 ns after an edge and 5, 2.5, 1, 0.5 and 0.2 ns
        before one, in a burst of back-to-back writes built by withholding
        grants for 100 cycles. The writes at the two edges after the fall are
        taken, the L1 outputs clear at the third, and every accepted write is a
        result word of the job
-     - 3,815
+     - 3,959
+   * - ``core_reset_twice``
+     - ten trials, each with a core reset that holds ``rst_ni`` low at three
+       edges and then one that holds it low at a single edge, the first edge
+       after the view's first sample of the ready flag or one of the four
+       after it. The view takes that sample about 22 ns after the flag rises
+       in five trials and about 2.8 ns after it in the other five. A
+       ``QUANT`` write has its access phase in the first cycle of the ready
+       view, and ``QUANT`` is read back once the core is ready again. The
+       read must return 0 after a write that ended with ``PSLVERR`` and the
+       written value after one that did not, and the bench judges this on the
+       design's own ``PSLVERR``. Then 52 trials in which a core reset that
+       holds ``rst_ni`` low at eight edges is followed by one that holds it
+       low at a single edge, each of the first 26 edges after the first
+       reset ends, before the core can be ready again. A ``QUANT`` write is
+       set up so that its request would rise at the first or the second APB
+       edge after the second reset ends. The view shows not ready throughout,
+       so each write ends with ``PSLVERR`` and the read returns 0
+     - 5,741
    * - ``apb_reset_payload``
      - ``presetn_i`` falling after a ``WADDR`` write's request rises (no
        effect), after the core's first synchronizer stage has taken it, after
        the acknowledge and after the APB side has seen the acknowledge (one
        effect each), every time followed by an ``IADDR`` write in the first
        cycle after the reset. Both are read back
-     - 406
+     - 424
    * - ``weights_after_reset``
      - redundancy weights loaded, then a core reset, and starts without reload
        in performance and in redundancy mode. Then a core reset in the middle
@@ -329,7 +357,7 @@ Runs
        The response is ignored, so ``WVALID`` reads 0 and a start without
        reload is refused. Each start is refused with ``ERR_MODE``, with no
        request and no fault pulse, and a job with reload ends the case
-     - 2,368
+     - 2,445
    * - ``saturation_recovered``
      - 64 input channels, 576 products per accumulator: 570 of +16,384 clip at
        8,388,607 and six of -16,256 end at 8,291,071 (exact sum 9,241,344),
@@ -339,13 +367,13 @@ Runs
        the band of 255 below a limit, 1 to 254 from it, and come back to
        127 - m, read with scale 1 and shift 0. Every partition meets both
        signs, so a compare that clips inside the band shows in the result
-     - 20,015
+     - 20,033
    * - ``voter_upset``
      - a redundancy job with one bit of ``u_agu_voter0`` inverted for one cycle
        three times and one of ``u_stream_voter0`` three times, in the weight
        load, a fill, a tile, a tile boundary and the write-back. Every port
        matches the clean job (probe build only)
-     - 1,719
+     - 1,737
    * - ``job_mix``
      - under a fixed-seed grant pattern: a performance job, a redundancy job
        with a ``DIAG`` replay of tile 0, a performance start on redundancy
@@ -353,7 +381,7 @@ Runs
        a job after its first commits, and a core reset after the first commit
        of a job, followed by a refused start and a job with reload (second
        bench only)
-     - 5,849
+     - 5,911
    * - ``clip_flag``
      - ``DIAG.BIT`` 96 on the first beat's clip flag. In redundancy mode the
        flip sets partition 0's flag in a tile that does not clip, and clears
@@ -364,37 +392,37 @@ Runs
        (partition 2). A job whose only clip is output channel 5 at pixel 0
        (partition 1) sets ``SAT``, and the same job with that flag flipped
        leaves it clear. Results exact throughout, ``MISMATCH_COUNT`` 2
-     - 10,141
+     - 10,159
    * - ``restart_after_stop``
      - performance mode, one tile, four input words of row 2 with double-bit
        errors. The stop comes in n+56 with no request presented, and a START
        with its access in the next cycle or the one after is refused with
        ``PSLVERR``. ``STATUS`` is polled until ``BUSY`` reads 0, and a job on
        a clean input copy ends with ``DONE`` and exact results
-     - 813
+     - 831
    * - ``stop_drain_restart``
      - the same job with one double-bit error read first at the tile's last
        issue L, so the stop comes in L+4, and a START with its access in L+7,
        before the tile drains. The START is refused, nothing of the stopped
        tile is written, and the restarted job ends with ``DONE``
-     - 836
+     - 854
    * - ``stop_drain_compare``
      - the same in redundancy mode with ``DIAG.ARM`` on partition 0. The
        stopped tile's drain uses up ``ARM`` after the stop, no mismatch is
        counted, and the restarted job ends with ``DONE``
-     - 738
+     - 751
    * - ``perf_after_stop``
      - performance mode, single-bit errors in every weight word of output
        group 1 and a double-bit input error that stops the job in n+34.
        ``PERF_CYCLES`` reads 36, which includes half 1's copy of the stop
        cycle's issue, and the counters are read
-     - 481
+     - 499
    * - ``mismatch_at_stop``
      - redundancy mode, two tiles, ``DIAG`` on tile 0 and a double-bit error
        read first by tile 1, so the mismatch register reads 1 in the stop cycle
        M. One ``fault_mismatch_o`` pulse in M+1, ``MISMATCH_COUNT`` 1 and
        ``ERR_UE``
-     - 648
+     - 666
    * - ``stop_held_request``
      - two performance jobs stopped by a double-bit error in cycle e while a
        request is presented, a result write of tile 0 (a weight error of
@@ -402,14 +430,15 @@ Runs
        (an input error of row 0). The L1 withholds the grant from e to e+7, so
        each job ends in e+29, 21 cycles after the grant, and ``irq_o`` rises
        two cycles later. ``ERR_UE`` and ``UE_COUNT`` are read
-     - 1,037
+     - 1,055
 
-The twenty-six cases total 219,848 core cycles. The sign-off allows twelve
+The twenty-seven cases total 226,814 core cycles. The sign-off allows twelve
 runs, so the run list chains ``ecc,perf_after_stop,mismatch_at_stop``,
 ``replay,case_bank_release,clip_flag``,
 ``replay_limit,restart_after_stop,stop_drain_restart,stop_drain_compare,stop_held_request``,
 ``saturation,saturation_recovered``, ``mode_refusal,weights_after_reset``,
-``core_reset,core_reset_window`` and ``apb_reset,apb_reset_payload``.
+``core_reset,core_reset_window,core_reset_twice`` and
+``apb_reset,apb_reset_payload``.
 ``voter_upset`` and ``job_mix`` are not in the list.
 
 Runs with probes
@@ -429,7 +458,7 @@ only with ``+define+BENCH_PROBES``:
 
 ``python3 model/probe_bench.py`` builds this bench with Verilator and the kit's
 SRAM and cell models and runs ``voter_upset``, ``apb_reset,apb_reset_payload``
-and ``core_reset,core_reset_window``. It does not run in CI.
+and ``core_reset,core_reset_window,core_reset_twice``. It does not run in CI.
 
 Bench with a broken copy
 ------------------------

@@ -435,14 +435,30 @@ edge of the other clock after it.
   synchronized request reads low.
 - The core reset makes the core not ready and sets the acknowledge. The core
   stays not ready, holds the acknowledge high and makes no access until the
-  APB side reports that it has seen the reset and holds no request. A request
-  still high then gets no access either.
+  APB side reports that it has seen the reset and holds no request. The
+  report is the APB side's echo of an epoch bit that the core sets after
+  each reset and inverts twice during the handshake. A request still high
+  when the core becomes ready gets no access either.
 - The APB side's view of the core reset is the core's ready flag passed
   through a two-stage synchronizer on ``pclk_i``, which the APB reset sets to
-  1, so it changes only at ``pclk_i`` edges. The APB side reports the reset as
-  seen, through a two-stage synchronizer on ``clk_i``, from the cycle after one
-  in which its view shows not ready and it holds no request. Its acknowledge
-  synchronizer resets to 1.
+  1, so it changes only at ``pclk_i`` edges. The epoch bit passes a second
+  two-stage synchronizer on ``pclk_i``, which the APB reset clears. In every
+  cycle in which its view shows not ready and it holds no request, the APB
+  side copies the synchronized epoch bit into its echo, which the APB reset
+  clears. The echo passes a two-stage synchronizer on ``clk_i``, which the
+  core reset clears. The APB side's acknowledge synchronizer resets to 1.
+- The core reset clears the epoch bit. At the third rising edge of ``clk_i``
+  after the core reset ends, when the echo's synchronizer holds only values
+  taken after the reset, the core sets the epoch bit to the inverse of the
+  synchronized echo. At each later edge at which the synchronized echo
+  equals the epoch bit, the core inverts the bit, the first two times, and
+  becomes ready, the third time. The handshake thus needs three changes of
+  the echo after the reset. At most two of the APB side's copies after the
+  reset began come from samples taken before it (the two held in its
+  synchronizer), so the third change comes from a sample that the APB side
+  took after the reset began, in which it saw the core not ready, or from an
+  APB reset, after which the APB side launches nothing on earlier samples.
+  No echo left from an earlier reset completes the handshake.
 
 Core reset alone
     Let ``rst_ni`` fall between rising edges k and k+1 of ``clk_i``. Requests
@@ -636,3 +652,10 @@ Changes after the freeze:
   data and error flag (section Clocks and resets). Reason: the project's
   reset-crossing check failed on the core reset's paths into the APB transfer
   registers.
+- The APB side's report that it has seen the core reset is its echo of an
+  epoch bit that the core sets after each reset and inverts twice, in place
+  of a level (section Clocks and resets). Reason: the bench's case of a
+  second short core reset placed just after the APB side had first sampled
+  the ready flag failed, since the report left high from the first reset
+  made the core ready again before the APB side had seen the second, and a
+  write that completed with ``PSLVERR`` took effect.

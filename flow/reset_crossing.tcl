@@ -10,7 +10,7 @@
 # shows that on a netlist, in mode func. It reads no timing.
 set check "reset crossing"
 set netlists $::env(CROSSING_NETLISTS)
-set first_stages {u_apb.u_ack_sync.first_q* u_apb.u_core_ready_sync.first_q*}
+set first_stages {u_apb.u_ack_sync.first_q* u_apb.u_core_ready_sync.first_q* u_apb.u_epoch_sync.first_q*}
 source [file join [file dirname [info script]] netlist_check.tcl]
 
 create_clock -name core -period 9.71 [get_ports clk_i]

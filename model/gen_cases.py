@@ -25,6 +25,7 @@ END = 0xFF
 FLAG_PSLVERR = 1
 FLAG_DATA = 2
 FLAG_CYCLE = 4
+FLAG_EFFECT = 8
 
 RESET_RELEASE_PS = 35000
 END_MARGIN_PS = 300000
@@ -133,6 +134,7 @@ class Case:
         self.not_before = 0
         self.core_release = None
         self.last_read = None
+        self.last_write = None
         self.results = set()
 
     def place(self, words):
@@ -171,7 +173,14 @@ class Case:
         self.reset_level("apb", release, 1)
         return release
 
-    def transfer(self, write, address, data=0, when=None, error=False, expect=None, cut=False):
+    def transfer(self, write, address, data=0, when=None, error=False, expect=None, cut=False, kept=None):
+        """One APB transfer, checked against the case's intent.
+
+        kept, on a read, is the value that the register holds when the last write
+        before it had no effect. The read must return it when that write ended
+        with PSLVERR and the written data otherwise, and the bench checks the
+        same against the design's own PSLVERR.
+        """
         if when is None:
             when = self.not_before
         transfer = self.sim.add_transfer(write, address, data, when)
@@ -194,6 +203,16 @@ class Case:
                 flags |= FLAG_DATA
                 read_data = transfer.prdata
             ready = transfer.ready_cycle
+        if kept is not None:
+            last = self.last_write
+            wanted = kept if last.pslverr else last.data
+            if transfer.prdata != wanted:
+                raise nce.ModelError("%s: read of 0x%x gave 0x%x after a write of 0x%x that ended with pslverr %d"
+                                     % (self.name, address, transfer.prdata, last.data, last.pslverr))
+            flags |= FLAG_EFFECT
+            data = kept
+        if write and not transfer.cut:
+            self.last_write = transfer
         kind = APB_WRITE if write else APB_READ
         time_ps = nce.apb_edge_ps(transfer.start)
         self.records.append((time_ps, len(self.records),
@@ -267,9 +286,9 @@ class Case:
     def wait_view(self):
         """Place the next setup phase so that its access is the first to find the core ready.
 
-        The APB side's view of the core rises only after the core has seen the
-        reset report, so the run stops at the edge that loads the first stage
-        of that view, before the setup phase of that cycle is driven.
+        The APB side's view of the core rises only after the core has received
+        the echo of its epoch bit, so the run stops at the edge that loads the
+        first stage of that view, before the setup phase of that cycle is driven.
         """
         engine = self.sim.engine
         released = nce.core_edge_ps(core_cycle_at(self.core_release) + 2)
@@ -340,13 +359,36 @@ def apb_cycle_at(time_ps):
     return (time_ps - nce.APB_FIRST_RISE_PS) // nce.APB_PERIOD_PS
 
 
-def apb_view_ready(fall_ps, rise_ps):
-    """First APB cycle that sees the core ready after a core reset, when no request is held."""
+def core_ready_edge(fall_ps, rise_ps, echo):
+    """Core edge at which the core becomes ready after an idle core reset.
+
+    echo is the APB side's echo when the reset begins. The APB side copies the
+    cleared epoch bit into it at the end of the first cycle in which its view
+    shows the reset. The core sets its epoch bit against the echo that it
+    samples at the first edge after the reset ends, and then waits for three
+    matches, inverting the bit after the first two.
+    """
     entered = core_cycle_at(fall_ps) + 2
     released = core_cycle_at(rise_ps) + 2
-    reported = apb_cycle_at(nce.core_edge_ps(entered)) + 3
-    sampled = max(released + 1, core_cycle_at(nce.apb_edge_ps(reported)) + 1)
-    return apb_cycle_at(nce.core_edge_ps(sampled + 2)) + 2
+    cleared = apb_cycle_at(nce.core_edge_ps(entered)) + 3
+    if nce.apb_edge_ps(cleared) < nce.core_edge_ps(released + 1):
+        echo = 0
+    settled = released + nce.EPOCH_EDGE
+    if echo:
+        echoed = cleared
+    else:
+        echoed = apb_cycle_at(nce.core_edge_ps(settled)) + 3
+    match = max(settled + 1, core_cycle_at(nce.apb_edge_ps(echoed)) + 3)
+
+    for _ in range(nce.EPOCH_ROUNDS):
+        echoed = apb_cycle_at(nce.core_edge_ps(match)) + 3
+        match = core_cycle_at(nce.apb_edge_ps(echoed)) + 3
+    return match
+
+
+def apb_view_ready(fall_ps, rise_ps, echo):
+    """First APB cycle that sees the core ready after an idle core reset."""
+    return apb_cycle_at(nce.core_edge_ps(core_ready_edge(fall_ps, rise_ps, echo))) + 2
 
 
 def apb_domain_ready(rise_ps):
@@ -894,14 +936,20 @@ def core_reset():
     for early in (1, 0):
         fall = safe_time(nce.apb_edge_ps(case.sim.apb_cycle + 3) + 7000)
         release = case.core_pulse(fall, 30000)
-        setup = apb_view_ready(fall, release) - 1 - early
+        setup = apb_view_ready(fall, release, engine.apb.echo) - 1 - early
         transfer = case.write(DIMS, layer.dims, when=setup, error=bool(early))
         assert transfer.start == setup
         case.read(DIMS, expect=0 if early else layer.dims)
 
     # Register request already high when the core reset ends
+    # The request must rise in the core cycle in which rst_ni falls, or the core
+    # performs it before the reset takes effect.
     setup = case.sim.previous_end + 4
-    fall = safe_time(nce.apb_edge_ps(setup + 2) + 3000)
+    while True:
+        fall = safe_time(nce.apb_edge_ps(setup + 2) + 3000)
+        if core_cycle_at(nce.apb_edge_ps(setup + 2)) == core_cycle_at(fall):
+            break
+        setup += 1
     case.core_pulse(fall, 40000)
     before = len(engine.log)
     case.write(QUANT, quant_value, when=setup, error=True)
@@ -1206,6 +1254,101 @@ def core_reset_window():
     case.read(STATUS, expect=nce.DONE | nce.WVALID)
     while allow and allow[-1]:
         allow.pop()
+    return case
+
+
+# Time from the core's ready edge after the first reset to the APB edge at which
+# the view first samples it. The ready edge follows an APB edge by three core
+# edges, which puts this time between 0 and 5.6 ns or between 20.9 and 25 ns.
+FIRST_SAMPLE_LEADS_PS = (20900, 2800)
+SECOND_RESET_EDGES = range(5)    # core edges after the first one that follows that sample
+HANDSHAKE_EDGES = 27             # shortest handshake after an eight-edge core reset, in core edges
+RAISE_EDGES = (1, 2)             # APB edges after the end of a second reset in the handshake
+
+
+def first_reset_for_lead(case, lead_ps):
+    """Fall time of a three-edge core reset whose ready edge lies closest to lead_ps before an APB edge."""
+    echo = case.sim.engine.apb.echo
+    choices = []
+    for cycle in range(case.sim.apb_cycle + 3, case.sim.apb_cycle + 60):
+        edge = core_cycle_at(nce.apb_edge_ps(cycle)) + 1
+        fall = safe_time(nce.core_edge_ps(edge) - nce.CORE_PERIOD_PS // 2)
+        rise = safe_time(fall + 3 * nce.CORE_PERIOD_PS)
+        ready = nce.core_edge_ps(core_ready_edge(fall, rise, echo))
+        lead = nce.apb_edge_ps(apb_cycle_at(ready) + 1) - ready
+        choices.append((abs(lead - lead_ps), fall, ready))
+    _, fall, ready = min(choices)
+    return fall, ready
+
+
+def core_reset_twice():
+    case = Case("core_reset_twice")
+    case.begin()
+    engine = case.sim.engine
+    trial = 0
+
+    for lead in FIRST_SAMPLE_LEADS_PS:
+        for later in SECOND_RESET_EDGES:
+            # First core reset, rst_ni low at three edges
+            fall, ready = first_reset_for_lead(case, lead)
+            release = case.core_pulse(fall, 3 * nce.CORE_PERIOD_PS)
+            assert core_cycle_at(release) == core_cycle_at(fall) + 3
+            case.wait_view()
+            setup = case.not_before
+            sampled = case.sim.time
+            assert nce.apb_edge_ps(setup) == sampled and apb_cycle_at(ready) + 1 == setup
+
+            # Second core reset, rst_ni low at the single edge `single`
+            single = core_cycle_at(sampled) + 1 + later
+            low = max(sampled, nce.core_edge_ps(single - 1))
+            fall = safe_time((low + nce.core_edge_ps(single)) // 2)
+            release = case.core_pulse(fall, nce.CORE_PERIOD_PS)
+            assert sampled < fall and core_cycle_at(fall) == single - 1 and core_cycle_at(release) == single
+
+            # QUANT write with its access phase in the first cycle of the ready view
+            before = len(engine.log)
+            value = quant(0x1000 + trial, 9, trial)
+            transfer = case.write(QUANT, value, when=setup, error=None)
+            assert transfer.start == setup
+
+            # The second reset begins before the core can act on the write, so
+            # any access comes after it, and only once the core is ready again.
+            entered = case.log("core_reset", before)[0][0]
+            accesses = case.log("access", before)
+            assert all(cycle > entered for cycle, _, _ in accesses), accesses
+            case.wait_view()
+            case.read(QUANT, kept=0)
+            trial += 1
+
+    # A second core reset at every edge of the first one's handshake, and a
+    # QUANT write whose request would rise just after the second reset ends.
+    # A core that became ready again too early would take that write while the
+    # view still showed the first reset.
+    for later in range(1, HANDSHAKE_EDGES):
+        for raise_after in RAISE_EDGES:
+            # First core reset, rst_ni low at eight edges
+            edge = core_cycle_at(nce.apb_edge_ps(case.sim.apb_cycle + 3)) + 1
+            fall = safe_time(nce.core_edge_ps(edge) - nce.CORE_PERIOD_PS // 2)
+            release = case.core_pulse(fall, 8 * nce.CORE_PERIOD_PS)
+            released = core_cycle_at(release) + 2
+            ready = core_ready_edge(fall, release, engine.apb.echo)
+
+            # Second core reset, rst_ni low at the single edge `single`
+            single = released + later
+            fall = safe_time((nce.core_edge_ps(single - 1) + nce.core_edge_ps(single)) // 2)
+            release = case.core_pulse(fall, nce.CORE_PERIOD_PS)
+            assert core_cycle_at(fall) == single - 1 and core_cycle_at(release) == single and single < ready
+
+            # QUANT write whose request would rise at APB edge `rise`
+            ended = single + 2
+            rise = apb_cycle_at(nce.core_edge_ps(ended)) + raise_after
+            before = len(engine.log)
+            value = quant(0x1000 + trial, 9, trial)
+            transfer = case.write(QUANT, value, when=rise - 2, error=True)
+            assert transfer.start == rise - 2 and not case.log("access", before)
+            case.wait_view()
+            case.read(QUANT, kept=0)
+            trial += 1
     return case
 
 
@@ -1862,6 +2005,7 @@ def stop_held_request(held=HELD_GRANTS):
 
 CASES = [perf_workload, redundant_workload, ecc, replay, replay_limit, saturation, step_index,
          mode_refusal, core_reset, apb_reset, grants, registers, case_bank_release, core_reset_window,
+         core_reset_twice,
          apb_reset_payload, weights_after_reset, voter_upset, saturation_recovered, job_mix, clip_flag,
          restart_after_stop, stop_drain_restart, stop_drain_compare, perf_after_stop, mismatch_at_stop,
          stop_held_request]

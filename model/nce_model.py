@@ -99,6 +99,8 @@ JOB_END = 1              # BUSY falls, DONE rises, after the cycle of the last g
 STOP_DRAIN = 21          # stop in t, or the grant in t of a request still presented: job ends in t+21
 STOP_END = 1             # BUSY falls, error bit rises, after the cycle in which the stopped job ends
 SAT_VISIBLE = 1          # STATUS.SAT after the commit of a tile with a clip flag
+EPOCH_EDGE = 3           # epoch bit set at this edge after the core reset ends
+EPOCH_ROUNDS = 2         # matches that invert the epoch bit before the one that makes the core ready
 
 # Readings of points that the specification leaves open
 WDATA_ON_READ_HOLDS = True    # l1_wdata_o keeps the last write data while a read is presented
@@ -316,7 +318,8 @@ class ApbSide:
         self.prdata = 0
         self.pslverr = 0
         self.ack_sync = [1, 1]
-        self.reset_seen = 0
+        self.epoch_sync = [0, 0]
+        self.echo = 0
 
     def edge(self, bus, presetn, core):
         """Clock edge that ends an APB cycle; `bus` holds that cycle's inputs."""
@@ -324,7 +327,8 @@ class ApbSide:
         ack_seen = self.ack_sync[1]
         core_ready = self.view_sync[1]
         if not in_reset:
-            self.reset_seen = int(not core_ready and not self.req)
+            if not core_ready and not self.req:
+                self.echo = self.epoch_sync[1]
             if self.state == self.IDLE:
                 if bus.psel and bus.penable:
                     if not core_ready:
@@ -353,6 +357,7 @@ class ApbSide:
                 self.state = self.IDLE
             self.ack_sync = [core.ack, self.ack_sync[0]]
             self.view_sync = [int(not core.resetting), self.view_sync[0]]
+            self.epoch_sync = [core.epoch, self.epoch_sync[0]]
         self.reset_sync = [1, self.reset_sync[0]] if presetn else [0, 0]
 
     def _raise(self, bus):
@@ -388,7 +393,10 @@ class Engine:
     def core_reset(self):
         """Clear by the core's synchronized reset; the L1 outputs and the acknowledge's data hold."""
         self.req_sync = [1, 1]
-        self.seen_sync = [0, 0]
+        self.echo_sync = [0, 0]
+        self.settle = 0
+        self.rounds = 0
+        self.epoch = 0
         self.resetting = 1
         self.ack = 1
         self.ctrl = 0
@@ -441,7 +449,7 @@ class Engine:
             self.l1_request = None
         if self.reset_sync[1]:
             self.req_sync = [self.apb.req, self.req_sync[0]]
-            self.seen_sync = [self.apb.reset_seen, self.seen_sync[0]]
+            self.echo_sync = [self.apb.echo, self.echo_sync[0]]
         entering = self.reset_sync[1] and not self.reset_sync[0]
         self.reset_sync = [int(bool(rst_ni)), self.reset_sync[0]]
         for action in self.timed.pop(cycle, ()):
@@ -486,10 +494,24 @@ class Engine:
         stopped = running and job.stopped(cycle)
         halt = cycle <= self.halt_until
 
+        # Reset handshake
+        # The epoch bit is loaded once the echo's synchronizer holds only samples
+        # taken after the core reset, and the core is ready at the third match.
+        echo = self.echo_sync[1]
+        epoch_next, rounds_next, resetting_next = self.epoch, self.rounds, self.resetting
+        if self.settle == EPOCH_EDGE - 1:
+            epoch_next = 1 - echo
+        elif self.settle == EPOCH_EDGE and self.resetting and echo == self.epoch:
+            if self.rounds == EPOCH_ROUNDS:
+                resetting_next = 0
+            else:
+                epoch_next = 1 - self.epoch
+                rounds_next = self.rounds + 1
+        settle_next = min(self.settle + 1, EPOCH_EDGE)
+
         # Register access
-        # No access is made until the APB side has reported the last core reset, and
-        # none for a request already high when that report arrives.
-        resetting_next = int(self.resetting and not self.seen_sync[1])
+        # No access is made while the core is not ready, and none for a request
+        # already high when it becomes ready.
         ack_next = int(self.req_sync[1] or self.resetting)
         rdata_next, err_next = self.ack_rdata, self.ack_err
         register_write = None
@@ -658,6 +680,9 @@ class Engine:
         # Pipeline registers
         self.ack, self.ack_rdata, self.ack_err = ack_next, rdata_next, err_next
         self.resetting = resetting_next
+        self.epoch = epoch_next
+        self.rounds = rounds_next
+        self.settle = settle_next
         self.issue_prev = self.issue_now
         self.issue_now = issue_next
         merged = self.events.pop(cycle + 1, (0, 0))

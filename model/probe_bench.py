@@ -9,7 +9,8 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 
 # Runs that need the bench's probes inside the design, so they stay out of the
 # sign-off's run list, which may not reach inside the design.
-PROBE_RUNS = ("+test=voter_upset", "+test=apb_reset,apb_reset_payload", "+test=core_reset,core_reset_window")
+PROBE_RUNS = ("+test=voter_upset", "+test=apb_reset,apb_reset_payload",
+              "+test=core_reset,core_reset_window,core_reset_twice")
 
 
 def sources(design):

@@ -14,8 +14,9 @@ module nce_apb_if (
   output logic        apb_pslverr_o,
 
   // HANDSHAKE
-  input  logic        core_ready_i,     // low from the core reset until this side has seen it
-  output logic        reset_seen_o,     // this side has seen the core reset and holds no request
+  input  logic        core_ready_i,     // low from the core reset until the core receives its echo
+  input  logic        core_epoch_i,
+  output logic        echo_o,           // copy of the epoch bit, this side's report of the core reset
   output logic        reg_req_o,
   output logic        reg_write_o,
   output logic [11:2] reg_addr_o,
@@ -32,6 +33,7 @@ module nce_apb_if (
   // synchronizer, which keeps any launch back until both show the core's
   // state.
   logic core_ready;
+  logic epoch_sync;
   logic ack_sync;
 
   nce_sync #(
@@ -41,6 +43,15 @@ module nce_apb_if (
     .rst_ni (presetn_i),
     .d_i    (core_ready_i),
     .q_o    (core_ready)
+  );
+
+  nce_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_epoch_sync (
+    .clk_i  (pclk_i),
+    .rst_ni (presetn_i),
+    .d_i    (core_epoch_i),
+    .q_o    (epoch_sync)
   );
 
   // Resets high, so that after an APB reset a transfer waits until the core
@@ -58,7 +69,7 @@ module nce_apb_if (
   logic request_q;
   logic ready_q;
   logic error_q;
-  logic reset_seen_q;
+  logic echo_q;
   logic [31:0] rdata_q;
   logic access;
   logic refuse;
@@ -76,10 +87,12 @@ module nce_apb_if (
       ready_q <= 1'b0;
       error_q <= 1'b0;
       rdata_q <= '0;
-      reset_seen_q <= 1'b0;
+      echo_q <= 1'b0;
     end else begin
       request_q <= launch | (request_q & ~refuse & ~complete);
-      reset_seen_q <= ~core_ready & ~request_q;
+      if (!core_ready && !request_q) begin
+        echo_q <= epoch_sync;
+      end
       ready_q <= refuse | complete;
       error_q <= refuse | (complete & reg_err_i);
       rdata_q <= complete ? reg_rdata_i : '0;
@@ -109,6 +122,6 @@ module nce_apb_if (
   assign reg_write_o = write_q;
   assign reg_addr_o = addr_q;
   assign reg_wdata_o = wdata_q;
-  assign reset_seen_o = reset_seen_q;
+  assign echo_o = echo_q;
 
 endmodule

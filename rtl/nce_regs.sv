@@ -10,7 +10,8 @@ module nce_regs (
   input  logic [31:0] reg_wdata_i,
   output logic        reg_ack_o,
   output logic        reg_ready_o,
-  input  logic        reg_reset_seen_i,   // from the APB domain
+  output logic        reg_epoch_o,
+  input  logic        reg_echo_i,         // from the APB domain
   output logic [31:0] reg_rdata_o,
   output logic        reg_err_o,
 
@@ -71,7 +72,10 @@ module nce_regs (
   // edge detector. A request already high when the core reset ends then finds
   // the acknowledge high, and no access is made.
   logic request_sync;
-  logic reset_seen;
+  logic echo_sync;
+  logic [1:0] settle_q;
+  logic [1:0] rounds_q;
+  logic epoch_q;
   logic ready_q;
   logic ack_q;
   logic access;
@@ -86,18 +90,22 @@ module nce_regs (
   );
 
   // RESET HANDSHAKE
-  // The APB side sees the core reset only through its synchronizer, so it
+  // The APB side sees the core reset only through its synchronizers, so it
   // can raise a request after a short reset has already ended. The core
   // therefore stays not ready, with the acknowledge held high and no access
-  // made, until the APB side reports that it has seen the reset and holds no
-  // request. Every request raised before then gets no access.
+  // made, until the APB side has echoed its epoch bit three times: the bit
+  // starts as the inverse of the echo found after the reset and is inverted
+  // at each match. The APB side copies the bit from its own synchronizer, and
+  // at most two of its copies after the reset began come from samples taken
+  // before, so the third change of the echo carries a sample that the APB
+  // side took after the reset began.
   nce_sync #(
     .RESET_VALUE (1'b0)
-  ) u_reset_seen_sync (
+  ) u_echo_sync (
     .clk_i  (clk_i),
     .rst_ni (rst_ni),
-    .d_i    (reg_reset_seen_i),
-    .q_o    (reset_seen)
+    .d_i    (reg_echo_i),
+    .q_o    (echo_sync)
   );
 
   assign access = request_sync & ~ack_q;
@@ -396,12 +404,29 @@ module nce_regs (
   logic [31:0] rdata_q;
   logic error_q;
 
+  // The echo's synchronizer holds data taken after the reset from the
+  // second edge on (settle_q 2).
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
+      settle_q <= 2'd0;
+      rounds_q <= 2'd0;
+      epoch_q <= 1'b0;
       ready_q <= 1'b0;
       ack_q <= 1'b1;
     end else begin
-      ready_q <= ready_q | reset_seen;
+      if (settle_q != 2'd3) begin
+        settle_q <= settle_q + 2'd1;
+      end
+      if (settle_q == 2'd2) begin
+        epoch_q <= ~echo_sync;
+      end else if (settle_q == 2'd3 && !ready_q && echo_sync == epoch_q) begin
+        if (rounds_q == 2'd2) begin
+          ready_q <= 1'b1;
+        end else begin
+          epoch_q <= ~epoch_q;
+          rounds_q <= rounds_q + 2'd1;
+        end
+      end
       ack_q <= request_sync | ~ready_q;
     end
   end
@@ -419,6 +444,7 @@ module nce_regs (
   // OUTPUTS
   assign reg_ack_o = ack_q;
   assign reg_ready_o = ready_q;
+  assign reg_epoch_o = epoch_q;
   assign reg_rdata_o = rdata_q;
   assign reg_err_o = error_q;
   assign mode_o = mode_q;

@@ -81,7 +81,8 @@ module nce_top
   logic [31:0] reg_wdata;
   logic        reg_ack;
   logic        reg_ready;
-  logic        reg_reset_seen;
+  logic        reg_epoch;
+  logic        reg_echo;
   logic [31:0] reg_rdata;
   logic        reg_err;
 
@@ -97,7 +98,8 @@ module nce_top
     .apb_pready_o  (apb_pready_o),
     .apb_pslverr_o (apb_pslverr_o),
     .core_ready_i  (reg_ready),
-    .reset_seen_o  (reg_reset_seen),
+    .core_epoch_i  (reg_epoch),
+    .echo_o        (reg_echo),
     .reg_req_o     (reg_req),
     .reg_write_o   (reg_write),
     .reg_addr_o    (reg_addr),
@@ -147,7 +149,8 @@ module nce_top
     .reg_wdata_i      (reg_wdata),
     .reg_ack_o        (reg_ack),
     .reg_ready_o      (reg_ready),
-    .reg_reset_seen_i (reg_reset_seen),
+    .reg_epoch_o      (reg_epoch),
+    .reg_echo_i       (reg_echo),
     .reg_rdata_o      (reg_rdata),
     .reg_err_o        (reg_err),
     .mode_o           (redundancy),

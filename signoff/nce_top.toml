@@ -98,12 +98,12 @@ reason = "lockup latch where top scan chain 0 passes from the APB flops to the c
 # CLOCK DOMAIN CROSSINGS
 # Register accesses cross between pclk_i and clk_i by a four-phase handshake:
 # the request and its acknowledge pass two-stage synchronizers, as do the
-# core's ready flag and the APB side's report of the core reset, and the
-# payload of each side is held stable while the other side uses it.
+# core's ready flag and epoch bit and the APB side's echo of that bit, and
+# the payload of each side is held stable while the other side uses it.
 [[crossing]]
 scheme = "synchroniser"
-from = ["reg_req", "reg_ack", "reg_ready", "reg_reset_seen"]
-reason = "request and acknowledge of the register handshake, the core's ready flag that the core reset clears, and the APB side's report that it has seen the core reset"
+from = ["reg_req", "reg_ack", "reg_ready", "reg_epoch", "reg_echo"]
+reason = "request and acknowledge of the register handshake, the core's ready flag and epoch bit, which the core reset clears, and the APB side's echo of the epoch bit, its report that it has seen the core reset"
 
 [[crossing]]
 scheme = "qualified"

@@ -34,9 +34,9 @@
     logic [7:0] kind;
     logic [47:0] at;            // picoseconds, or the earliest APB setup cycle
     logic [15:0] address;       // APB byte address, figure id or upset target
-    logic [31:0] data;          // write data, reset level (bit 0), MAC count or upset bit
+    logic [31:0] data;          // write data, reset level (bit 0), MAC count, upset bit or value kept
     logic [31:0] read_data;
-    logic [7:0] flags;          // bit 0 pslverr, bit 1 check data, bit 2 check cycle
+    logic [7:0] flags;          // bit 0 pslverr, bit 1 check data, bit 2 check cycle, bit 3 check last write
     logic [47:0] ready_cycle;
   } stim_record_t;
 
@@ -378,6 +378,8 @@
   int apb_current = 0;
   longint apb_previous_end = -1;
   logic [31:0] last_read_data = '0;
+  logic [31:0] last_write_data = '0;
+  logic last_write_error = 1'b0;
   int transfers_done = 0;
   int transfers_cut = 0;
   longint apb_cycle = 0;
@@ -476,6 +478,21 @@
     end
     if (record.kind == KIND_APB_READ) begin
       last_read_data = apb_prdata_o;
+    end else begin
+      last_write_data = record.data;
+      last_write_error = apb_pslverr_o;
+    end
+
+    // Judged on the design's own PSLVERR, so that it holds whatever the model says.
+    if (record.flags[3]) begin
+      if (last_write_error && apb_prdata_o !== record.data) begin
+        report($sformatf("APB cycle %0d %s returned 0x%08h after a write that ended with pslverr, expected 0x%08h",
+                         cycle, transfer_name(apb_current), apb_prdata_o, record.data));
+      end
+      if (!last_write_error && apb_prdata_o !== last_write_data) begin
+        report($sformatf("APB cycle %0d %s returned 0x%08h after a write of 0x%08h that ended without pslverr",
+                         cycle, transfer_name(apb_current), apb_prdata_o, last_write_data));
+      end
     end
   endtask
 
@@ -543,6 +560,8 @@
     load_case(name);
     apb_next = 0;
     apb_previous_end = base_apb - 1;
+    last_write_data = '0;
+    last_write_error = 1'b0;
     expect_next = 0;
     expected_now = '0;
     read_return = 1'b0;

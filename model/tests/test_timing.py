@@ -231,25 +231,83 @@ def test_read_cut_by_a_short_reset_never_mixes_its_answer(offset_ps):
         assert len(accesses) == 1
 
 
-def idle_core_reset(offset_ps, width_ps):
+def idle_core_reset(offset_ps, width_ps, earlier=0):
     case = cases.Case("ready")
     case.begin()
+    for _ in range(earlier):
+        fall = cases.safe_time(nce.apb_edge_ps(case.sim.apb_cycle + 2) + 7000)
+        case.core_pulse(fall, 20000)
+        case.wait_view()
     case.read(nce.ID, expect=nce.ID_VALUE)
     fall = cases.seen_fall(cases.safe_time(nce.apb_edge_ps(case.sim.previous_end + 2) + offset_ps), width_ps)
     release = case.core_pulse(fall, width_ps)
-    return case, cases.apb_view_ready(fall, release)
+    return case, cases.apb_view_ready(fall, release, case.sim.engine.apb.echo)
 
 
 @pytest.mark.parametrize("offset_ps", range(3000, 28000, 1700))
 @pytest.mark.parametrize("width_ps", [5000, 30000, 90000])
-def test_first_ready_cycle_after_an_idle_core_reset(offset_ps, width_ps):
-    case, ready = idle_core_reset(offset_ps, width_ps)
+@pytest.mark.parametrize("earlier", [0, 1])
+def test_first_ready_cycle_after_an_idle_core_reset(offset_ps, width_ps, earlier):
+    case, ready = idle_core_reset(offset_ps, width_ps, earlier)
     assert case.wait_view() == ready
     for early in (1, 0):
-        case, ready = idle_core_reset(offset_ps, width_ps)
+        case, ready = idle_core_reset(offset_ps, width_ps, earlier)
         setup = ready - 1 - early
         transfer = case.read(nce.ID, when=setup, expect=0 if early else nce.ID_VALUE, error=bool(early))
         assert transfer.start == setup
+
+
+def test_idle_resets_start_from_either_echo():
+    echoes = set()
+    for earlier in (0, 1, 2):
+        case, _ = idle_core_reset(3000, 5000, earlier)
+        echoes.add(case.sim.engine.apb.echo)
+    assert echoes == {0, 1}
+
+
+@pytest.mark.parametrize("build", [cases.core_reset, cases.core_reset_window, cases.core_reset_twice])
+def test_core_is_ready_only_after_the_view_has_shown_its_reset(build, monkeypatch):
+    step = nce.Simulation.step
+    readies = []
+
+    def watched(sim):
+        engine = sim.engine
+        logged = len(engine.log)
+        resetting = engine.resetting
+        step(sim)
+        if any(entry[1] == "core_reset" for entry in engine.log[logged:]):
+            sim.shown = False
+        if engine.resetting and not engine.apb.view_sync[1]:
+            sim.shown = True
+        if resetting and not engine.resetting:
+            readies.append(getattr(sim, "shown", False))
+
+    monkeypatch.setattr(nce.Simulation, "step", watched)
+    build()
+    assert readies and all(readies)
+
+
+@pytest.mark.parametrize("build", [cases.core_reset, cases.core_reset_window, cases.core_reset_twice])
+def test_core_is_ready_only_after_three_changes_of_the_echo(build, monkeypatch):
+    step = nce.Simulation.step
+    changes = []
+
+    def watched(sim):
+        engine = sim.engine
+        logged = len(engine.log)
+        resetting = engine.resetting
+        echo = engine.apb.echo
+        step(sim)
+        if any(entry[1] == "core_reset" for entry in engine.log[logged:]):
+            sim.changes = 0
+        if engine.apb.echo != echo:
+            sim.changes = getattr(sim, "changes", 0) + 1
+        if resetting and not engine.resetting:
+            changes.append(getattr(sim, "changes", 0))
+
+    monkeypatch.setattr(nce.Simulation, "step", watched)
+    build()
+    assert changes and min(changes) >= 3
 
 
 @pytest.mark.parametrize("held", [0, 3, 30])
