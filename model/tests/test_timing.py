@@ -265,32 +265,10 @@ def test_idle_resets_start_from_either_echo():
     assert echoes == {0, 1}
 
 
-@pytest.mark.parametrize("build", [cases.core_reset, cases.core_reset_window, cases.core_reset_twice])
-def test_core_is_ready_only_after_the_view_has_shown_its_reset(build, monkeypatch):
+def handshakes_of(build, monkeypatch):
+    """For each time the core becomes ready: whether the view had shown its reset, and the echo's changes since."""
     step = nce.Simulation.step
     readies = []
-
-    def watched(sim):
-        engine = sim.engine
-        logged = len(engine.log)
-        resetting = engine.resetting
-        step(sim)
-        if any(entry[1] == "core_reset" for entry in engine.log[logged:]):
-            sim.shown = False
-        if engine.resetting and not engine.apb.view_sync[1]:
-            sim.shown = True
-        if resetting and not engine.resetting:
-            readies.append(getattr(sim, "shown", False))
-
-    monkeypatch.setattr(nce.Simulation, "step", watched)
-    build()
-    assert readies and all(readies)
-
-
-@pytest.mark.parametrize("build", [cases.core_reset, cases.core_reset_window, cases.core_reset_twice])
-def test_core_is_ready_only_after_three_changes_of_the_echo(build, monkeypatch):
-    step = nce.Simulation.step
-    changes = []
 
     def watched(sim):
         engine = sim.engine
@@ -299,15 +277,30 @@ def test_core_is_ready_only_after_three_changes_of_the_echo(build, monkeypatch):
         echo = engine.apb.echo
         step(sim)
         if any(entry[1] == "core_reset" for entry in engine.log[logged:]):
+            sim.shown = False
             sim.changes = 0
+        if engine.resetting and not engine.apb.view_sync[1]:
+            sim.shown = True
         if engine.apb.echo != echo:
             sim.changes = getattr(sim, "changes", 0) + 1
         if resetting and not engine.resetting:
-            changes.append(getattr(sim, "changes", 0))
+            readies.append((getattr(sim, "shown", False), getattr(sim, "changes", 0)))
 
     monkeypatch.setattr(nce.Simulation, "step", watched)
     build()
-    assert changes and min(changes) >= 3
+    return readies
+
+
+@pytest.mark.parametrize("build", [cases.core_reset, cases.core_reset_window, cases.core_reset_twice])
+def test_core_is_ready_only_after_the_view_has_shown_its_reset(build, monkeypatch):
+    readies = handshakes_of(build, monkeypatch)
+    assert readies and all(shown for shown, _ in readies)
+
+
+@pytest.mark.parametrize("build", [cases.core_reset, cases.core_reset_window, cases.core_reset_twice])
+def test_core_is_ready_only_after_three_changes_of_the_echo(build, monkeypatch):
+    readies = handshakes_of(build, monkeypatch)
+    assert readies and min(changes for _, changes in readies) >= 3
 
 
 @pytest.mark.parametrize("held", [0, 3, 30])
