@@ -147,14 +147,20 @@ proc upsize_violating_drivers {report} {
 
 # SETUP PATH MENDING
 # On each path that misses setup, or meets it by less than the margin, at
-# the slow corner on the extracted wires: a buffer whose input net drives
-# it alone is removed, and a gate of drive 1 takes the drive-2 cell of its
-# function where the library has one. Port buffers and flip-flops stay.
-# The report lists each change.
-proc mend_setup_paths {margin report} {
+# the slow corner on the extracted wires, a gate or buffer of drive 1
+# takes the next drive of its function that the library has. A gate that
+# the library has in no larger drive (nand3, nand4, xor2 and o21ai come in
+# drive 1 only, mux2 up to drive 2) and whose output slew on the path
+# exceeds slew_limit gets an sg13g2_buf_8 after it, which takes the net's
+# loads; legalisation puts it beside the driver. Port buffers, flip-flops
+# and delay cells stay. The masters are swapped in the database, outside
+# the resizer; the resizer inserts the buffers on placement estimates,
+# since it stops with EST-0104 on extracted wires, and the extracted wires
+# are read again after it. The report lists each change.
+proc mend_setup_paths {margin slew_limit report} {
   set handle [open $report w]
-  set buffers {}
   set swaps {}
+  set repeated {}
   foreach end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
     puts $handle "[get_full_name [get_property $end endpoint]]: slack [get_property $end slack]"
     foreach point [get_property $end points] {
@@ -164,18 +170,20 @@ proc mend_setup_paths {margin report} {
       set name [$inst getName]
       set master [[$inst getMaster] getName]
       if {[string match {input*} $name] || [string match {output*} $name] || [$inst isBlock]} continue
-      if {[regexp {^sg13g2_buf_[0-9]+$} $master]} {
-        set input [$inst findITerm A]
-        if {[llength [[$input getNet] getITerms]] == 2 && [llength [[$input getNet] getBTerms]] == 0 && $name ni $buffers} {
-          lappend buffers $name
+      if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> function drive]
+          || [string match {*df*} $function] || [string match {*dly*} $function]
+          || [dict exists $swaps $name] || $name in $repeated} continue
+      set bigger ""
+      foreach candidate {2 4 8 16} {
+        if {$candidate > $drive && [[ord::get_db] findMaster ${function}_$candidate] ne "NULL"} {
+          set bigger [[ord::get_db] findMaster ${function}_$candidate]
+          break
         }
-        continue
       }
-      if {[regexp {^(sg13g2_[a-z0-9]+)_1$} $master -> function] && [dict exists $swaps $name] == 0} {
-        set bigger [[ord::get_db] findMaster ${function}_2]
-        if {$bigger ne "NULL" && ![string match {*df*} $function]} {
-          dict set swaps $name $bigger
-        }
+      if {$drive == 1 && $bigger ne ""} {
+        dict set swaps $name $bigger
+      } elseif {$bigger eq "" && $function ne "sg13g2_buf" && [get_property $pin slew_max] > $slew_limit} {
+        lappend repeated $name
       }
     }
   }
@@ -184,18 +192,27 @@ proc mend_setup_paths {margin report} {
     puts $handle "$name: [[$inst getMaster] getName] to [$bigger getName]"
     $inst swapMaster $bigger
   }
-  foreach name $buffers {
-    puts $handle "$name: removed"
+  estimate_parasitics -placement
+  set index 0
+  foreach name $repeated {
+    set inst [[ord::get_db_block] findInst $name]
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set output $iterm
+      }
+    }
+    if {$output eq ""} {
+      error "setup mending: $name has no driven output"
+    }
+    set pin [sta::find_pin "$name/[[$output getMTerm] getName]"]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [$pin net] \
+      -buffer_name eco_setup_buffer_$index -net_name eco_setup_net_$index
+    puts $handle "$name: [[$inst getMaster] getName] has no larger drive, sg13g2_buf_8 inserted after it"
+    incr index
   }
   close $handle
-
-  # The resizer stops with EST-0104 on extracted wires, so it removes the
-  # buffers on placement estimates.
-  estimate_parasitics -placement
-  if {[llength $buffers]} {
-    remove_buffers {*}$buffers
-  }
-  puts "eco: [dict size $swaps] gates upsized and [llength $buffers] buffers removed on the paths within $margin ns of setup (report $report)"
+  puts "eco: [dict size $swaps] cells upsized and [llength $repeated] buffers inserted on the paths within $margin ns of setup (report $report)"
   estimate_parasitics -placement
   read_corner_parasitics [file rootname $::env(STAGE_IN)]
 }
@@ -247,10 +264,14 @@ if {$eco_pass eq "shift"} {
   # SETUP PASS
   # After the final pass of mend-1, two endpoints of the stream controller
   # behind l1_gnt_i missed setup by up to 0.024 ns at sign-off, which the
-  # final pass's sizing had not closed. Each path ran through two buffers
-  # that timing-driven placement had put on nets of a few fF, and through
-  # five gates of drive 1.
-  mend_setup_paths 0.05 $reports/${stage_name}_mended.rpt
+  # final pass's sizing had not closed; each path ran through five gates of
+  # drive 1. After the final pass of mend-4 the same paths missed by up to
+  # 0.47 ns, each through one or two nand3 gates of drive 1 on 46 to 70 fF
+  # of wire, with output slews of 0.65 to 0.96 ns, which no larger nand3
+  # can replace, and the path from l1_gnt_i to the status register by
+  # 0.36 ns through a voter's mux2 of drive 2 on 221 fF (0.71 ns). On
+  # those paths the gates on short nets stay below 0.4 ns of slew.
+  mend_setup_paths 0.05 0.4 $reports/${stage_name}_mended.rpt
 } else {
   # At the top, setup repair crashed in its first pass (signal 11 in
   # repairSetup, top-eco-1), on a reset net of weak buffers with 1.6 ns
@@ -403,6 +424,12 @@ proc antenna_pins {report} {
 proc split_antenna_nets {nets} {
   global block
   global_route -start_incremental
+  # In the setup pass the resizer stopped here with EST-0104 (inconsistent
+  # parasitics state) once the pass had swapped masters and inserted
+  # buffers; estimated again, the nets take the split.
+  if {$::eco_pass eq "setup"} {
+    estimate_parasitics -placement
+  }
   set touched {}
   dict for {net pins} $nets {
     foreach name [dict keys $pins] {

@@ -132,7 +132,8 @@ $(TOP)/9_4_electrical.odb: $(TOP)/9_3_repair.odb $(TOP)/9_3_repair_slow.spef $(T
 $(TOP)/9_4_electrical_slow.spef $(TOP)/9_4_electrical_fast.spef: $(TOP)/9_4_electrical.odb ;
 
 # The fifth pass mends the paths that are still within 0.05 ns of setup, by
-# removing buffers that drive a net of their own and upsizing gates.
+# upsizing gates and buffers of drive 1 and by a buffer after each gate of
+# no larger drive whose output slew on such a path exceeds 0.4 ns.
 $(TOP)/9_5_setup.odb: $(TOP)/9_4_electrical.odb $(TOP)/9_4_electrical_slow.spef $(TOP)/9_4_electrical_fast.spef flow/eco.tcl flow/report_corners.tcl $(TOP_COMMON)
 	$(call top_stage,flow/eco.tcl,slow fast,1,,ECO_PASS=setup)
 	grep -E "^(timing|eco:|Design area|instances|\[INFO DRT-0199\])" $(TOP)/logs/9_5_setup.log
