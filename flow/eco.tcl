@@ -217,6 +217,68 @@ proc mend_setup_paths {margin slew_limit report} {
   read_corner_parasitics [file rootname $::env(STAGE_IN)]
 }
 
+# PORT REGISTER CLOCKS
+# Sign-off holds each register on a port path to within 0.5 ns of the mean
+# clock arrival at all registers of its clock (3% of the period, with
+# macros), at every corner. In mend-4 the last register of the top's scan
+# chain 4, which drives scan_out_o[4], sat on a leaf of the tree whose
+# registers all arrived 0.53 ns after that mean at the slow corner; the
+# registers on port paths came next at 0.37 ns. Here each flip-flop that
+# starts a path to an output with an output delay, and whose clock arrives
+# more than the limit after the mean of its clock's register pins, at the
+# slow corner on the extracted wires, takes its clock from the net that
+# drives its leaf buffer, one tree stage earlier. The report lists each
+# move.
+proc move_port_register_clocks {limit report} {
+  set handle [open $report w]
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_property [get_cells -of_objects $pin] is_hierarchical]} continue
+    dict lappend arrivals [get_name [lindex $clocks 0]] [get_property $pin arrival_max_rise]
+  }
+  set outputs {}
+  foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    if {[$end is_output_delay]} {
+      lappend outputs [$end pin]
+    }
+  }
+  set moved 0
+  foreach pin [get_fanin -to $outputs -flat -startpoints_only] {
+    set name [get_full_name $pin]
+    if {[$pin is_top_level_port] || [get_property $pin direction] ne "input"} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {![string match {*df*} [[$inst getMaster] getName]]} continue
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} continue
+    set values [dict get $arrivals [get_name [lindex $clocks 0]]]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival - $mean <= $limit} continue
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    set leaf [$iterm getNet]
+    set buffer ""
+    foreach other [$leaf getITerms] {
+      if {[$other isOutputSignal]} {
+        set buffer [$other getInst]
+      }
+    }
+    if {$buffer eq "" || ![regexp {^sg13g2_buf_} [[$buffer getMaster] getName]] || [[$buffer findITerm A] getNet] eq "NULL"} {
+      puts $handle "$name: [format %.3f $arrival] ns against a mean of [format %.3f $mean] ns, no leaf buffer to step over, kept"
+      continue
+    }
+    set parent [[$buffer findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $parent
+    puts $handle "$name: [format %.3f $arrival] ns against a mean of [format %.3f $mean] ns, moved from [$leaf getName] to [$parent getName]"
+    incr moved
+  }
+  close $handle
+  puts "eco: $moved registers on output paths moved one tree stage earlier (report $report)"
+  estimate_parasitics -placement
+  read_corner_parasitics [file rootname $::env(STAGE_IN)]
+}
+
 proc try_repair {args} {
   if {[catch {uplevel 1 $args} message]} {
     puts "eco: [lindex $args 0] stopped: $message"
@@ -260,6 +322,12 @@ if {$eco_pass eq "shift"} {
   # with nothing over or near a limit it changes nothing, and its routing
   # keeps every wire.
   upsize_violating_drivers $reports/${stage_name}_upsized.rpt
+} elseif {$eco_pass eq "clock"} {
+  # CLOCK PASS
+  # The limit keeps 0.05 ns below the sign-off's 0.5 ns: the flow's and the
+  # sign-off's timing read the register above 0.56 and 0.53 ns from the
+  # mean.
+  move_port_register_clocks 0.45 $reports/${stage_name}_moved.rpt
 } elseif {$eco_pass eq "setup"} {
   # SETUP PASS
   # After the final pass of mend-1, two endpoints of the stream controller

@@ -138,7 +138,15 @@ $(TOP)/9_5_setup.odb: $(TOP)/9_4_electrical.odb $(TOP)/9_4_electrical_slow.spef 
 	$(call top_stage,flow/eco.tcl,slow fast,1,,ECO_PASS=setup)
 	grep -E "^(timing|eco:|Design area|instances|\[INFO DRT-0199\])" $(TOP)/logs/9_5_setup.log
 
-$(TOP)/final.odb: $(TOP)/9_5_setup.odb flow/final.tcl flow/report_corners.tcl $(TOP_COMMON)
+$(TOP)/9_5_setup_slow.spef $(TOP)/9_5_setup_fast.spef: $(TOP)/9_5_setup.odb ;
+
+# The sixth pass gives the registers on port paths whose clock arrives far
+# from the mean a clock one tree stage earlier.
+$(TOP)/9_6_clock.odb: $(TOP)/9_5_setup.odb $(TOP)/9_5_setup_slow.spef $(TOP)/9_5_setup_fast.spef flow/eco.tcl flow/report_corners.tcl $(TOP_COMMON)
+	$(call top_stage,flow/eco.tcl,slow fast,1,,ECO_PASS=clock)
+	grep -E "^(timing|eco:|Design area|instances|\[INFO DRT-0199\])" $(TOP)/logs/9_6_clock.log
+
+$(TOP)/final.odb: $(TOP)/9_6_clock.odb flow/final.tcl flow/report_corners.tcl $(TOP_COMMON)
 	$(call top_stage,flow/final.tcl,slow fast,1)
 	grep -E "^(timing|Design area|instances)" $(TOP)/logs/final.log
 
