@@ -62,8 +62,11 @@ foreach register $apb_registers {
     fail "$name has no single D pin"
     continue
   }
+  # A port is no register. On a routed netlist a port's net can also hold
+  # an antenna diode, and the port then names two cells (mend-4).
   set sources {}
   foreach pin [get_fanin -to $data_pins -flat -startpoints_only -trace_arcs enabled] {
+    if {[$pin is_top_level_port]} continue
     if {[get_property $pin direction] eq "input" && ![catch {get_cells -of_objects $pin} cell] && $cell ne ""} {
       lappend sources [get_full_name $cell]
     }
