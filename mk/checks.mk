@@ -197,7 +197,7 @@ checks-bad-inputs:
 	  elif grep -q "$$pattern" $(BAD)/$$name.log; then echo "$$name: fails as planted: $$(grep -m 1 "$$pattern" $(BAD)/$$name.log)"; \
 	  else echo "$$name: failed, but not as planted"; failed=$$((failed + 1)); fi; \
 	}; \
-	expect xprop "^xprop: .* is X" $(MAKE) --no-print-directory xprop CHECKS=$(BAD) \
+	expect xprop "^xprop: write 0x00001000 to 0x00c ended with PSLVERR 1" $(MAKE) --no-print-directory xprop CHECKS=$(BAD) \
 	  XPROP_RTL=tests/faults/xprop_request_reset/nce_apb_if.sv; \
 	expect scan "^scan chain 3: .* FAIL" $(MAKE) --no-print-directory scan-sim-nce_part CHECKS=$(BAD) \
 	  SCAN_EDIT=tests/faults/scan_enable_cut.tcl; \

@@ -1,4 +1,7 @@
 // APB slave without the reset of its request register, a bad input for the four-state run.
+// In four-state simulation the request stays unknown after the APB reset, so the APB side
+// never echoes the core's epoch bit and the reset handshake stalls until the first transfer,
+// refused, clears the request: the run's first writes end with PSLVERR.
 module nce_apb_if (
   input  logic        pclk_i,
   input  logic        presetn_i,        // synchronized APB reset
@@ -14,7 +17,9 @@ module nce_apb_if (
   output logic        apb_pslverr_o,
 
   // HANDSHAKE
-  input  logic        core_rst_ni,      // synchronized core reset
+  input  logic        core_ready_i,     // low from the core reset until the core receives its echo
+  input  logic        core_epoch_i,
+  output logic        echo_o,           // copy of the epoch bit, this side's report of the core reset
   output logic        reg_req_o,
   output logic        reg_write_o,
   output logic [11:2] reg_addr_o,
@@ -25,12 +30,13 @@ module nce_apb_if (
 );
 
   // CROSSINGS
-  // The core reset reaches this side as data through a two-stage
-  // synchronizer, so that the transfer registers see it change, when it
-  // begins as when it ends, only at pclk_i edges. Resets high like the
-  // acknowledge's synchronizer, which keeps any launch back until both
-  // show the core's state.
+  // The core's readiness reaches this side as data through a two-stage
+  // synchronizer, so that the transfer registers see the core reset begin
+  // and end only at pclk_i edges. Resets high like the acknowledge's
+  // synchronizer, which keeps any launch back until both show the core's
+  // state.
   logic core_ready;
+  logic epoch_sync;
   logic ack_sync;
 
   nce_sync #(
@@ -38,8 +44,17 @@ module nce_apb_if (
   ) u_core_ready_sync (
     .clk_i  (pclk_i),
     .rst_ni (presetn_i),
-    .d_i    (core_rst_ni),
+    .d_i    (core_ready_i),
     .q_o    (core_ready)
+  );
+
+  nce_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_epoch_sync (
+    .clk_i  (pclk_i),
+    .rst_ni (presetn_i),
+    .d_i    (core_epoch_i),
+    .q_o    (epoch_sync)
   );
 
   // Resets high, so that after an APB reset a transfer waits until the core
@@ -57,6 +72,7 @@ module nce_apb_if (
   logic request_q;
   logic ready_q;
   logic error_q;
+  logic echo_q;
   logic [31:0] rdata_q;
   logic access;
   logic refuse;
@@ -73,8 +89,12 @@ module nce_apb_if (
       ready_q <= 1'b0;
       error_q <= 1'b0;
       rdata_q <= '0;
+      echo_q <= 1'b0;
     end else begin
       request_q <= launch | (request_q & ~refuse & ~complete);
+      if (!core_ready && !request_q) begin
+        echo_q <= epoch_sync;
+      end
       ready_q <= refuse | complete;
       error_q <= refuse | (complete & reg_err_i);
       rdata_q <= complete ? reg_rdata_i : '0;
@@ -104,5 +124,6 @@ module nce_apb_if (
   assign reg_write_o = write_q;
   assign reg_addr_o = addr_q;
   assign reg_wdata_o = wdata_q;
+  assign echo_o = echo_q;
 
 endmodule
