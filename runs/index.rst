@@ -1217,6 +1217,196 @@ table.
      - 
      - 
      - 
+   * - bench-8
+     - ``nce_top``
+     - ``core_reset_twice`` on the RTL before the epoch echo (415e3b1), in a copy with the new bench and cases: FAIL; with a report limit of 1,000, 43 reports, trials 19 and 21 reading the written ``QUANT`` after a write that ended with ``PSLVERR``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - handshake-1
+     - ``nce_top``
+     - handshake explorer on the level report of 415e3b1: a launch on the stale view gets an access in 19 steps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - handshake-2
+     - ``nce_top``
+     - explorer on an epoch bit cleared by the core reset, ready at the first match: a copy sampled before the second reset matches (rejected)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - handshake-3
+     - ``nce_top``
+     - explorer on an epoch bit without reset and a valid flag: one core and one APB reset fail in 28 steps (rejected)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - bench-9
+     - ``nce_top``
+     - ``--only design,bench,coverage`` and ``--only mutants`` on the mended RTL: bench 16 of 16, lines 100%, branches 99.7%, mutants 27 of 30 and 18 of 20; ``make ci-model`` 251 passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - mend-3
+     - both
+     - both levels on the mended RTL in a build folder of an earlier machine; top to its fourth ECO pass (routing stage -0.430, first pass -2.011), the machine replaced during the fifth
+     - -0.471
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - part-signoff-11
+     - ``nce_part``
+     - ``signoff run`` on mend-3's partition: SIGNOFF PASS, 31 passed
+     - +0.125
+     - 
+     - +0.027 (fast)
+     - 
+     - DRC and LVS clean
+     - 
+   * - mend-4
+     - both
+     - ``make nce_part-final nce_part-views nce_top-final`` in an empty build folder; the top through six ECO passes (fifth: 76 cells upsized, 8 buffers; sixth: one register one tree stage earlier); mend-3's figures up to the fourth pass
+     - +0.095
+     - 0
+     - +0.013 (fast)
+     - 0
+     - router 0
+     - 76%
+   * - part-signoff-12
+     - ``nce_part``
+     - ``signoff run`` on mend-4's partition: SIGNOFF PASS, 31 passed, part-signoff-11's figures
+     - +0.125
+     - 
+     - +0.027 (fast)
+     - 
+     - DRC and LVS clean
+     - 
+   * - setup-test-1
+     - ``nce_top``
+     - L1 band placement made timing-driven, on mend-4's global placement: the next placement pass diverged (GPL-0305)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - setup-test-2
+     - ``nce_top``
+     - fifth pass of mend-2 plus buffers after weak drivers, on mend-4's routing stage: ``remove_buffers`` stopped with GRT-0703
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - setup-test-3
+     - ``nce_top``
+     - the same without removals: 17 buffers in and routed; the antenna split then stopped with EST-0104
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - setup-test-4
+     - ``nce_top``
+     - as setup-test-2 on the first ECO pass's database: GRT-0703
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - setup-test-5
+     - ``nce_top``
+     - as setup-test-3 with the buffers made in the database, on the first ECO pass's database: EST-0104 in the antenna split
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - setup-test-6
+     - ``nce_top``
+     - as setup-test-3 with the nets estimated before the antenna split, on the first ECO pass's database: ran to its end
+     - -0.264
+     - 
+     - +0.008 (fast)
+     - 
+     - router 0
+     - 
+   * - setup-test-7
+     - ``nce_top``
+     - drive-1 gates and ``sg13g2_buf_4`` on the final pass's database: stream paths +0.48 and +0.32, status register -0.38
+     - -0.384
+     - 
+     - +0.013 (fast)
+     - 
+     - router 0
+     - 
+   * - setup-test-8
+     - ``nce_top``
+     - the committed fifth pass on the final pass's database: 76 cells upsized, 8 buffers
+     - +0.102
+     - 0
+     - +0.013 (fast)
+     - 
+     - router 0
+     - 
+   * - top-signoff-8
+     - ``nce_top``
+     - ``signoff run --record`` on mend-4 after five ECO passes: clocks FAIL (port skew 0.528 ns against 0.5 at ``row_words_q[2]``); the other 26 items reached passed, LVS and mutants among them; stopped in its DRC
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - top-signoff-9
+     - ``nce_top``
+     - ``signoff run --record`` on mend-4 after the sixth ECO pass: SIGNOFF PASS, 30 passed; port skew 0.40 ns, IR 0.22% (2.58 mV), 140.4 mW, mutants 27 of 30 and 18 of 20 (main bench alone 22 of 30 and 16 of 20)
+     - +0.095
+     - 0
+     - +0.013 (fast)
+     - 
+     - DRC and LVS clean
+     - 76.5%
+   * - checks-1
+     - both
+     - ``make checks`` on mend-4: four-state run FAIL (first writes before the reset handshake ended) and reset-crossing check stopped (a port with an antenna diode) on the first runs; after the fixes both PASS, and scan shift (40 chains), flat timing (func +0.095 / +0.013, shift +16.53 / +0.013), reset mask 103 of 103, withdrawn clean, targets 0 missed (IR 0.08 + 0.22%)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - views-7
+     - both
+     - ``make handoff`` on mend-4: both abstracts and all six timing views pass (within 0.1 ps), manifest of 23 files
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
 Records
 -------
 
@@ -1229,6 +1419,7 @@ Records
 - ``part_eco.rst``: part-signoff-4, part-eco-1 and part-signoff-5, the corner scaling of the extraction and the ECO stage
 - ``top_route.rst``: top-cts-1, top-cts-2 and top-route-1 to top-route-5, the top's tree, the global route of the routing stage and the detailed route
 - ``top_closure.rst``: part-signoff-6 and the top from top-grt-9 to top-signoff-3, the corridors through bank A, the tree's branch points, the TopMetal1 pitch, the ECO and the top's first full sign-off
+- ``reset_handshake.rst``: bench-8, handshake-1 to handshake-3, bench-9, mend-3, part-signoff-11, mend-4, part-signoff-12, setup-test-1 to setup-test-8, top-signoff-8, top-signoff-9, checks-1 and views-7, the second core reset, the epoch echo, the fifth pass's buffers and the sixth pass
 - ``stop_and_reset_crossing.rst``: bench-5 to bench-7, reset-crossing-1, mend-1, part-signoff-9, top-signoff-5, mend-2, top-signoff-6, part-signoff-10 and top-signoff-7, the stop's drain, the mismatch at a stop, the core reset's handshake with the APB side and the fifth ECO pass
 - ``clip_flag.rst``: bench-3, bench-4 and clip-fault-1 to clip-fault-3, the clip-flag flip and its case
 - ``core_reset_timing.rst``: top-reset-sta-1 and reset-mask-1, the core reset's paths into the L1 output registers

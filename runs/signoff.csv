@@ -16,16 +16,16 @@ nce_part,wire_length_um,1.09952e+06
 nce_top,aspect_ratio,1.41843
 nce_top,bench_perf_macs_per_channel,16
 nce_top,bench_redundant_macs_per_channel,8
-nce_top,cell_area_um2,824233
+nce_top,cell_area_um2,830625
 nce_top,core_area_um2,9.1283e+06
 nce_top,die_area_um2,9.26156e+06
-nce_top,excepted_endpoints,740
+nce_top,excepted_endpoints,742
 nce_top,exceptions,14
-nce_top,hold_slack_ns,0.040028
+nce_top,hold_slack_ns,0.012845
 nce_top,max_delays_ns,34.71
 nce_top,period_ns,9.71
-nce_top,power_mw,140.543
-nce_top,setup_slack_ns,0.043681
-nce_top,synth_cells,39272
-nce_top,timed_endpoints,24635
-nce_top,wire_length_um,4.04719e+06
+nce_top,power_mw,140.418
+nce_top,setup_slack_ns,0.094863
+nce_top,synth_cells,39397
+nce_top,timed_endpoints,24670
+nce_top,wire_length_um,4.14161e+06
