@@ -1390,7 +1390,7 @@ table.
      - 76.5%
    * - checks-1
      - both
-     - ``make checks`` on mend-4: four-state run FAIL (first writes before the reset handshake ended) and reset-crossing check stopped (a port with an antenna diode) on the first runs; after the fixes both PASS, and scan shift (40 chains), flat timing (func +0.095 / +0.013, shift +16.53 / +0.013), reset mask 103 of 103, withdrawn clean, targets 0 missed (IR 0.08 + 0.22%)
+     - ``make checks`` on mend-4: four-state run FAIL (first writes before the reset handshake ended) and reset-crossing check stopped (a port with an antenna diode) on the first runs; after the fixes both PASS, and scan shift (40 chains), flat timing (func +0.095 / +0.013, shift +16.53 / +0.013), reset mask 103 of 103, withdrawn clean, targets 0 missed (IR 0.08 + 0.22%); ``make checks-bad-inputs``: all five fail as planted after the scan bad input's fix
      - 
      - 
      - 

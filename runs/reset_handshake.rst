@@ -265,6 +265,15 @@ files, targets 0 missed (IR 0.08 + 0.22%). The targets report, run while
 top-signoff-9 was still running, first missed the IR figure that the
 sign-off had not yet written, and passed when run again after it.
 
+``make checks-bad-inputs`` on mend-4 then failed the scan shift's bad input
+not as planted: its script follows a chain from ``scan_in_i[3]`` through
+buffers only, and the partition's chain 3 begins with a hold delay cell.
+Following delay cells too, the cut then landed on a flop whose D and scan
+data share one net, which loads the same bit either way, and the shift
+passed. The cut now goes to the first flop from the 150th on whose D
+differs (flop 151, ``drn_data_o[67]``). All five bad inputs then failed as
+planted.
+
 views-7 is ``make handoff`` on mend-4: both abstracts and all six timing
 views pass, within 0.1 ps, with a manifest of 23 files.
 

@@ -94,7 +94,9 @@ whose report is an echo of an epoch bit (runs/reset_handshake.rst).
   mask, the reset-crossing check, the withdrawn-shape check, the targets
   report: all PASS; the four-state run and the reset-crossing check pass
   only after the fixes that their first runs on mend-4 called for,
-  runs/reset_handshake.rst); `make handoff` on mend-4 (views-7: both
+  runs/reset_handshake.rst), and each of them failing as planted on its
+  bad input (`make checks-bad-inputs`, after a fix to the scan shift's);
+  `make handoff` on mend-4 (views-7: both
   abstracts and all six timing views pass, a manifest of 23 files); and
   `make ci` on a clean clone with an empty home at 16c357e (10 passed, 0
   failed). Neither `make signoff` from a fresh clone nor a `--release` run
