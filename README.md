@@ -98,8 +98,8 @@ whose report is an echo of an epoch bit (runs/reset_handshake.rst).
   bad input (`make checks-bad-inputs`, after a fix to the scan shift's);
   `make handoff` on mend-4 (views-7: both
   abstracts and all six timing views pass, a manifest of 23 files); and
-  `make ci` on a clean clone with an empty home at 16c357e (10 passed, 0
-  failed). Neither `make signoff` from a fresh clone nor a `--release` run
+  `make ci` on a clean clone with an empty home at 16c357e and again at
+  70f80d2 (10 passed, 0 failed each time). Neither `make signoff` from a fresh clone nor a `--release` run
   of either level was run on the mended RTL.
 
 ## Open
