@@ -137,6 +137,10 @@ whose report is an echo of an epoch bit (runs/reset_handshake.rst).
   330 um, and the repair at placement stopped at -0.437 ns. A timing-driven
   band placement (setup-test-1) made the next placement pass diverge and
   was not pursued (runs/reset_handshake.rst).
+- The top's hold margin at the fast corner is +0.013 ns in both modes
+  (mend-2: +0.040 ns). The flow's own timing read the same figure from the
+  final ECO pass on, although that pass repairs hold to 0.06 ns; the
+  endpoint was not examined.
 - The sixth ECO pass looks only at registers that start paths to outputs,
   and moves only late ones; registers that end paths from inputs are held
   to the mean by sign-off but not by the flow.
