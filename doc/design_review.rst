@@ -155,10 +155,11 @@ when they changed the specification.
        it could let the APB side launch the next transfer and change the held
        direction, address and data while the core still acts on them.
      - None needed in the logic. The held payload has no reset and loads only at
-       a launch, and a launch after an APB reset needs two ``pclk_i`` edges of
-       reset release and two of acknowledge synchronization (at least 100 ns at
-       40 MHz), while the core acts within three core cycles (about 29 ns). The
-       specification states the clock ratio that this needs.
+       a launch. After an APB reset the APB side first samples the acknowledge
+       at least two ``pclk_i`` periods after the cut request fell (50 ns at
+       40 MHz), and the acknowledge of a cut access reaches it within four core
+       cycles (about 39 ns). The specification states the clock ratio that this
+       needs.
      - ``apb_reset_payload``.
    * - R15
      - high

@@ -20,12 +20,13 @@ restarted at any time, during a job or a transfer, except where the rules
 below forbid it.
 
 One ratio is binding. After ``presetn_i`` rises, ``clk_i`` must run at more
-than three quarters of the ``pclk_i`` frequency, because the closing of a
-transfer cut by the APB reset relies on four ``pclk_i`` periods outlasting
-three ``clk_i`` periods (the specification, section Clocks and resets, APB
-reset alone). With ``pclk_i`` at 40 MHz that means ``clk_i`` above 30 MHz.
-The chip must not stop ``clk_i``, or slow it below that, while an APB reset
-ends.
+than twice the ``pclk_i`` frequency, because the APB side's first sample of
+the acknowledge, at least two ``pclk_i`` periods after a request cut by the
+APB reset fell, must come after the acknowledge that the core may give for
+that request has reached the APB side, up to four ``clk_i`` periods after
+the fall (the specification, section Clocks and resets, APB reset alone).
+With ``pclk_i`` at 40 MHz that means ``clk_i`` above 80 MHz. The chip must
+not stop ``clk_i``, or slow it below that, while an APB reset ends.
 
 Resets
 ------
@@ -40,7 +41,7 @@ Resets
   synchronizer on ``pclk_i``.
 - After a core reset, however short, the block takes register accesses again
   only once its APB side has seen that reset. The handshake needs both clocks
-  running and, after an idle reset at 103 and 40 MHz, ends 307 to 351 ns
+  running and, after an idle reset at 103 and 40 MHz, ends at most 351 ns
   after the core reset does (the reference model's figure). A transfer
   before then completes with ``PSLVERR`` and has no effect. Each core reset
   needs a handshake of its own, also one that follows the last within a few

@@ -407,13 +407,11 @@ by the next ``pclk_i`` edge.
 After an APB reset that cuts a request, the first working ``pclk_i`` edge
 comes only after the fourth ``clk_i`` edge. Since that edge is at least two
 ``pclk_i`` periods after the reset, this holds while two ``pclk_i`` periods
-exceed four ``clk_i`` periods, that is for ``pclk_i`` below about 51 MHz at
-the core's 103 MHz (50 ns against 39 ns at 40 MHz). With the bound lowered to
-the third ``clk_i`` edge the explorer completes the next transfer on the
-acknowledge of the cut request's access (one APB reset, 39 steps in the wider
-window and 38 in the narrower). The explorer therefore supports ``pclk_i`` up
-to about 51 MHz and not up to the limit of about 137 MHz in the specification
-(APB reset alone).
+exceed four ``clk_i`` periods, the bound of the specification (Clocks and
+resets, APB reset alone). With the bound lowered to the third ``clk_i`` edge
+the explorer completes the next transfer on the acknowledge of the cut
+request's access (one APB reset, 39 steps in the wider window and 38 in the
+narrower).
 
 Ghost state records the accesses of each transfer and, for each sampled value
 of the ready flag, whether it was taken after the latest core reset began. The

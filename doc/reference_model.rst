@@ -192,11 +192,10 @@ reading below. Each is a named constant or one place in the code.
   loads the bit at ``EPOCH_EDGE``, inverts it at the first two matches with
   the synchronized echo and becomes ready at the third. When the APB side
   has copied the cleared bit before the core first samples the echo, which
-  is the usual case, the core becomes ready 27 to 32 core edges after its
-  reset ends, and the view shows ready from the 13th to the 15th ``pclk_i``
-  edge after that end (307 to 351 ns). After a short reset the copy of the
-  cleared bit can make the first match, and the view shows ready from the
-  10th to the 13th ``pclk_i`` edge.
+  is the usual case, the handshake takes three round trips of the echo after
+  the core sets the bit. After a short reset the copy of the cleared bit can
+  make the first match, and the handshake ends earlier. The integration
+  notes (Resets) give the latest end at 103 and 40 MHz.
 - The held address, direction and write data have no reset, so a request
   still seen by the core after an APB reset carries the cut transfer.
 - The APB side checks its view of the core in every cycle of the access

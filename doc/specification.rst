@@ -492,16 +492,22 @@ APB reset alone
     keeps its own payload while the core may still act on it.
 
     The remaining window, in which the core has seen a cut request but has not
-    acknowledged it yet, is closed by timing, and this rule binds the clocks. A
-    new launch, which loads a new payload, comes no earlier than the fifth
-    rising edge of ``pclk_i`` after ``presetn_i`` rises (two edges of reset
-    release, two of acknowledge synchronization, then the launch). That is at
-    least four ``pclk_i`` periods after the cut request fell, 100 ns at 40 MHz.
-    The core acts on a request that it has seen within three ``clk_i`` periods
-    of its fall (one period of maximum crossing delay and two synchronizer
-    stages), about 29 ns. Four ``pclk_i`` periods must therefore exceed three
-    ``clk_i`` periods, which holds for ``pclk_i`` below about 137 MHz at the
-    core's 103 MHz, and leaves about 70 ns of margin at 40 MHz.
+    acknowledged it yet, is closed by timing, and this rule binds the clocks.
+    The APB side first samples the acknowledge at the third rising edge of
+    ``pclk_i`` after ``presetn_i`` rises (two edges of reset release, then the
+    sample), at least two ``pclk_i`` periods after the cut request fell. If the
+    core performs the cut access, its acknowledge rises up to three ``clk_i``
+    periods after the fall (one period of maximum crossing delay and two
+    synchronizer stages) and reaches the APB side's synchronizer up to one more
+    period later, four ``clk_i`` periods or about 39 ns after the fall. A
+    sample taken before then can read low, and the next transfer is then
+    launched on it and completed on the acknowledge of the cut access. A later
+    sample reads the acknowledge high, and the launch waits for it to fall, or
+    reads it low once it has ended. Two ``pclk_i`` periods must therefore
+    exceed four ``clk_i`` periods, which holds for ``pclk_i`` below about 51
+    MHz at the core's 103 MHz and leaves about 11 ns of margin at 40 MHz. The
+    launch comes two ``pclk_i`` periods after that first sample, so the cut
+    request's payload is held until the core has acted on it.
 APB reset, first access after it
     A transfer whose access phase starts in the first APB cycle after the APB
     reset ends waits for the idle handshake and then completes normally.

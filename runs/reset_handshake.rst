@@ -123,7 +123,7 @@ sampling windows (up to 500,626 states, 137 s).
 The explorer also shows that after an APB reset that cuts a request the
 design needs two ``pclk_i`` periods to exceed four ``clk_i`` periods, that
 is ``pclk_i`` below about 51 MHz, where the specification's APB reset rule
-gives about 137 MHz. This is outside the fix and is listed as open.
+then gave about 137 MHz. The specification now states the 51 MHz bound.
 
 Layout
 ------
@@ -244,7 +244,7 @@ project's checks failed on their first run there:
 
 - The four-state run wrote its first registers right after the resets,
   and its first three writes ended with ``PSLVERR``: with the epoch echo
-  the reset handshake ends 307 to 351 ns after the core reset (integration
+  the reset handshake ends up to 351 ns after the core reset (integration
   notes, Resets), later than before. The run now waits 500 ns after the
   resets. Its bad input, a copy of the APB side from before the first
   reset handshake, no longer fitted the RTL; it is now the current APB side

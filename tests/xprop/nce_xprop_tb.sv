@@ -223,7 +223,7 @@ module nce_xprop_tb;
     #(33.0);
     presetn_i = 1'b1;
     // The block takes register accesses only once the reset handshake has
-    // ended, 307 to 351 ns after the core reset (integration notes, Resets).
+    // ended, at most 351 ns after the core reset (integration notes, Resets).
     #(500.0);
     run_job(1'b0);
     run_job(1'b1);

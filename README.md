@@ -123,11 +123,6 @@ whose report is an echo of an epoch bit (runs/reset_handshake.rst).
   explorer (protocol model notes, Reset handshake) on a model of the flops
   written from the specification, not on the RTL itself. The explorer's
   bounds are two transfers and at most three resets after power-up.
-- The handshake explorer shows that after an APB reset that cuts a request
-  the design needs two `pclk_i` periods to exceed four `clk_i` periods,
-  that is `pclk_i` below about 51 MHz at the core's 103 MHz, where the
-  specification (Clocks and resets, APB reset alone) derives about 137 MHz.
-  40 MHz meets both. The specification's bound has not been changed.
 - The fifth ECO pass mends only paths within 0.05 ns of setup, by sizing
   cells of drive 1 and by buffers after gates of no larger drive whose
   output slew exceeds 0.4 ns; it no longer removes buffers, since
