@@ -133,9 +133,14 @@ whose report is an echo of an epoch bit (runs/reset_handshake.rst).
   band placement (setup-test-1) made the next placement pass diverge and
   was not pursued (runs/reset_handshake.rst).
 - The top's hold margin at the fast corner is +0.013 ns in both modes
-  (mend-2: +0.040 ns). The flow's own timing read the same figure from the
-  final ECO pass on, although that pass repairs hold to 0.06 ns; the
-  endpoint was not examined.
+  (mend-2: +0.040 ns), at `apb_pwdata_i[16]` to `reg_wdata[16]` (then bits
+  17 and 9). The held write data sit behind the APB side's clock gate, whose
+  branch reaches them 0.16 ns after the reference register of the APB
+  budgets (`u_apb_reset.first_q`, 1.40 ns), and the data path is one input
+  buffer (0.11 ns, top-signoff-9 hold report). The flow's own timing read
+  the same figure from the final ECO pass on, although that pass repairs
+  hold to 0.06 ns; why its repair left these three endpoints was not
+  examined.
 - The sixth ECO pass looks only at registers that start paths to outputs,
   and moves only late ones; registers that end paths from inputs are held
   to the mean by sign-off but not by the flow.
