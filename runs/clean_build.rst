@@ -37,6 +37,8 @@ Attempts
   ECO pass was byte for byte ant-eco-3's (below).
 - clean-10 (4d4491e) adds the ECO's reroute of partially extracted nets.
   See below.
+- clean-11 (03c0d50) is the first build from a fresh clone of the mended
+  RTL (epoch echo, fifth and sixth ECO passes). See below.
 
 Antenna repair on the global route
 ----------------------------------
@@ -721,3 +723,35 @@ views, met setup. Its shift-mode hold misses are the sign-off's scan-input
 miss (signoff/pending).
 
 Not run on this build: ``make handoff`` and ``signoff run ... --release``.
+
+clean-11
+--------
+
+clean-11 is ``make signoff`` at 03c0d50 from a fresh clone, with an empty
+build folder, on 15 cores at eight threads, 18:15 to 20:55. It ended:
+
+::
+
+    SIGNOFF PASS nce_part: 30 passed; not applicable: lock, frozen, rebuilt, levels
+    SIGNOFF PASS nce_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    make signoff: 14 passed, 0 failed, 160 minutes
+
+The clone had no locked limits beside it, so the lock check did not apply.
+The top's ``record`` check passed 18 of 18 against mend-4's record. Every
+sign-off figure of both levels equals that of part-signoff-12 and
+top-signoff-9 except the RTL simulation time (2.49 against 2.40 s), and the
+flow's own timing lines after each top ECO pass equal mend-4's, for
+example:
+
+::
+
+    timing 9_4_electrical slow: setup wns -0.471 tns -1.485, worst -0.471, hold wns 0.000 tns 0.000, worst 0.141
+    timing 9_5_setup slow: setup wns 0.000 tns 0.000, worst 0.095, hold wns 0.000 tns 0.000, worst 0.141
+
+mend-4's passes had run partly on an earlier copy of flow/eco.tcl, which
+changed while they ran. Since clean-11 ran every pass on the committed
+file and gave the same results, that change had no effect on the layout.
+
+Not run on this build: ``make handoff`` and ``signoff run ... --release``.
+The top's release run would fail on the mutant bar (the main bench alone
+catches 22 of 30, against 26).

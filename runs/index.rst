@@ -1406,6 +1406,15 @@ table.
      - 
      - 
      - 
+   * - clean-11
+     - both
+     - ``make signoff`` at 03c0d50 from a fresh clone: both levels SIGNOFF PASS (30 passed each), own checks PASS, 14 of 14 steps; figures equal mend-4's
+     - +0.095
+     - 0
+     - +0.013 (fast)
+     - 
+     - DRC and LVS clean
+     - 76.5%
 
 Records
 -------
@@ -1427,6 +1436,6 @@ Records
 - ``top_timing_compare.rst``: timing-compare-1, why the flow, the sign-off and flat timing disagree on the top's hold, the flat script's fix and the ECO's hold margin
 - ``handoff_views.rst``: views-1 to views-3, views-5, view-test-2, the top's abstract and timing views, the SPEF of each corner, the view checks and their bad inputs
 - ``top_closure_classes.rst``: top-place-11 to top-eco-6 and part-route-1, the top's misses of top-signoff-1 class by class
-- ``clean_build.rst``: clean-1 to clean-10, the release builds from a fresh clone, part-release-2, part-release-3, top-record-1, top-signoff-4, top-release-3, views-4, rr-test-1 to rr-test-3, ant-route-1, ant-eco-1 to ant-eco-4 and top-release-2
+- ``clean_build.rst``: clean-1 to clean-10, the release builds from a fresh clone, part-release-2, part-release-3, top-record-1, top-signoff-4, top-release-3, views-4, rr-test-1 to rr-test-3, ant-route-1, ant-eco-1 to ant-eco-4, top-release-2 and clean-11
 - ``top_eco_passes.rst``: eco-test-1 to eco-test-9 and top-eco-7 to top-eco-13, the shift-mode hold pass, RSZ-0074 and the final pass's slew and load repair
 - ``clock_trunk_ndr.rst``: top-ndr-1, a non-default rule on the top's tree root nets

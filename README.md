@@ -99,15 +99,16 @@ whose report is an echo of an epoch bit (runs/reset_handshake.rst).
   `make handoff` on mend-4 (views-7: both
   abstracts and all six timing views pass, a manifest of 23 files); and
   `make ci` on a clean clone with an empty home at 16c357e and again at
-  70f80d2 (10 passed, 0 failed each time). Neither `make signoff` from a fresh clone nor a `--release` run
-  of either level was run on the mended RTL.
+  70f80d2 (10 passed, 0 failed each time); and `make signoff` from a fresh
+  clone at 03c0d50 (clean-11: 14 of 14 steps passed, both levels SIGNOFF
+  PASS with mend-4's figures). No `--release` run of either level was run
+  on the mended RTL.
 
 ## Open
 
-- mend-4 was built by make stage by stage in an empty build folder, not by
-  `make signoff` from a fresh clone, and no `--release` run of either
-  level has run on the mended RTL. Release 1.2 (a2d7611, clean-10) is the
-  last release, on the RTL before the mends.
+- No `--release` run of either level has run on the mended RTL. Release
+  1.2 (a2d7611, clean-10) is the last release, on the RTL before the
+  mends.
 - The four-state run's bad input (the APB side without the reset of its
   request register) now fails the run through refused writes, since the
   unknown request stalls the reset handshake; none of the run's bad inputs
@@ -144,12 +145,6 @@ whose report is an echo of an epoch bit (runs/reset_handshake.rst).
 - The sixth ECO pass looks only at registers that start paths to outputs,
   and moves only late ones; registers that end paths from inputs are held
   to the mean by sign-off but not by the flow.
-- In mend-4 flow/eco.tcl changed while its passes ran: the first two ECO
-  passes and the partition's ran on the file before the fifth and sixth
-  passes changed, the third pass's session read the new file's tail after
-  its last output and ended with a Tcl error, and the file's date was set
-  back so that make did not redo those passes. The change touches no
-  statement that they execute; no build from a fresh clone has run with it.
 - At a release only the main bench counts for mutants, and it catches 22
   of 30 at the top against the bar of 26 (clean-10's sign-off, and again
   top-signoff-7), so a
