@@ -13,9 +13,11 @@ SRAM_MODELS = $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(macro).
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 TOP_RTL = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/nce_top.json)
 
-.PHONY: checks xprop scan-sim-nce_part scan-sim-nce_top flat-timing flat-timing-nce_part reset-mask reset-crossing targets-report withdrawn checks-bad-inputs
+.PHONY: checks xprop scan-sim-nce_part scan-sim-nce_top flat-timing flat-timing-nce_part reset-mask reset-crossing targets-report withdrawn \
+  antenna-strict-nce_part antenna-strict-nce_top antenna-strict-cases checks-bad-inputs
 
-checks: xprop scan-sim-nce_part scan-sim-nce_top flat-timing reset-mask reset-crossing targets-report withdrawn
+checks: xprop scan-sim-nce_part scan-sim-nce_top flat-timing reset-mask reset-crossing targets-report withdrawn \
+  antenna-strict-nce_part antenna-strict-nce_top
 
 # WITHDRAWN MACRO
 # Every netlist, DEF and GDS of both levels, and the kit script's stamp.
@@ -181,6 +183,39 @@ targets-report:
 	done
 	$(PYTHON) flow/report_targets.py table $(TARGETS)/nce_part.json $(TARGETS)/nce_top.json rtl/nce_pkg.sv
 
+# STRICT ANTENNA CHECK
+# flow/antenna_strict.py reads the kit's antenna rules strictly on each
+# level's final GDS, with the layouts of the SRAMs and, at the top, of the
+# partitions in it: a driver's or a diode's diffusion counts at a layer only
+# where metal up to that layer joins it. check_antennas sees neither the
+# gates and wires inside a macro nor that order of joining.
+ANTENNA := $(CHECKS)/antenna
+ANTENNA_THREADS := 4
+
+define antenna_strict
+antenna-strict-$(1): build/$(1)/final.gds
+	$$(PYTHON) flow/antenna_strict.py --gds $$< --top $(1) --out $(ANTENNA)/$(1) --threads $(ANTENNA_THREADS) --timeout $(2)
+endef
+$(eval $(call antenna_strict,nce_part,3600))
+$(eval $(call antenna_strict,nce_top,7200))
+
+# The check's own cases (tests/faults/antenna_layouts.py): a gate whose
+# diode joins its Metal2 plate only through Metal3 must fail on Ant.b_Metal2,
+# and the same gate with the diode joined on Metal2 must pass.
+ANTENNA_CASES := $(CHECKS)/antenna_cases
+
+antenna-strict-cases: $(KIT_STAMP)
+	rm -rf $(ANTENNA_CASES) && mkdir -p $(ANTENNA_CASES)
+	$(PYTHON) tests/faults/antenna_layouts.py --cells $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds --out $(ANTENNA_CASES)
+	if $(PYTHON) flow/antenna_strict.py --gds $(ANTENNA_CASES)/bad.gds --top antenna_case --out $(ANTENNA_CASES)/bad \
+	  --threads 2 --timeout 300 > $(ANTENNA_CASES)/bad.log 2>&1; then echo "antenna strict: PASSED its bad input"; exit 1; fi
+	grep -q "^antenna strict: gate in antenna_case at .*: Ant.b_Metal2 first" $(ANTENNA_CASES)/bad.log \
+	  || { echo "antenna strict: failed on its bad input, but not as planted"; tail -5 $(ANTENNA_CASES)/bad.log; exit 1; }
+	echo "antenna strict: fails as planted: $$(grep -m 1 '^antenna strict: FAIL' $(ANTENNA_CASES)/bad.log)"
+	$(PYTHON) flow/antenna_strict.py --gds $(ANTENNA_CASES)/good.gds --top antenna_case --out $(ANTENNA_CASES)/good \
+	  --threads 2 --timeout 300 > $(ANTENNA_CASES)/good.log 2>&1 || { tail -5 $(ANTENNA_CASES)/good.log; exit 1; }
+	echo "antenna strict: passes the protected case: $$(grep -m 1 '^antenna strict: PASS' $(ANTENNA_CASES)/good.log)"
+
 # BAD INPUTS
 # Each check must fail on its own bad input, with the failure that the input
 # plants. They run under build/checks/bad, from the latest databases.
@@ -188,6 +223,7 @@ BAD := $(CHECKS)/bad
 
 checks-bad-inputs:
 	rm -rf $(BAD) && mkdir -p $(BAD)
+	$(MAKE) --no-print-directory antenna-strict-cases ANTENNA_CASES=$(BAD)/antenna
 	NETLIST_DB=$(SCAN_DB_nce_part) NETLIST_OUT=$(BAD)/nce_part.v $(OPENROAD) -no_init -no_splash -exit \
 	  -threads $(CHECK_THREADS) tests/scan/netlist.tcl > $(BAD)/netlist.log 2>&1
 	@failed=0; \

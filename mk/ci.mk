@@ -3,7 +3,7 @@
 # earlier one failed, and the last line counts them.
 CI_OUT := build/ci
 CI_STEPS := ci-model ci-nce_part-function ci-nce_top-function ci-nce_part-flow \
-  ci-nce_part-targets ci-withdrawn ci-reset-mask ci-reset-crossing ci-nce_part-early ci-nce_top-early
+  ci-nce_part-targets ci-withdrawn ci-reset-mask ci-reset-crossing ci-antenna-strict ci-nce_part-early ci-nce_top-early
 
 .PHONY: ci $(CI_STEPS)
 
@@ -65,6 +65,10 @@ ci-reset-mask: build/nce_part/1_synth.v build/nce_top/1_synth.v $(KIT_STAMP)
 # by that reset.
 ci-reset-crossing: build/nce_part/1_synth.v build/nce_top/1_synth.v $(KIT_STAMP)
 	$(call ci_netlist_check,reset_crossing,reset crossing,tests/faults/reset_crossing_core_clear.py,^reset crossing: FAIL u_apb.core_ready.* is clocked by pclk_i and cleared by the core reset)
+
+# The strict antenna check on its own two cases, the bad one of which it
+# must fail (mk/checks.mk)
+ci-antenna-strict: antenna-strict-cases
 
 ci-nce_part-early: build/nce_part/6_place.odb
 	$(SIGNOFF) run signoff/nce_part.toml --early $<

@@ -10,7 +10,8 @@
 # first that failed, and the targets report and the withdrawn-shape check
 # did not run (clean-4).
 SIGNOFF_STEPS := kit nce_part-final nce_part-views nce_part-signoff nce_top-final nce_top-signoff \
-  xprop scan-sim-nce_part scan-sim-nce_top flat-timing reset-mask reset-crossing targets-report withdrawn
+  xprop scan-sim-nce_part scan-sim-nce_top flat-timing reset-mask reset-crossing targets-report withdrawn \
+  antenna-strict-nce_part antenna-strict-nce_top
 
 nce_top-signoff: $(TOP)/1_synth.v $(TOP)/final.odb $(TOP)/final.gds
 	$(SIGNOFF) run signoff/nce_top.toml -j $(JOBS) --out build/signoff/nce_top
