@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/open.tcl
 source [file dirname [info script]]/report_corners.tcl
+source [file dirname [info script]]/input_diodes.tcl
 
 set block [ord::get_db_block]
 set reports $::env(BUILD_DIR)/reports
@@ -357,6 +358,9 @@ if {$eco_pass eq "shift"} {
   try_repair repair_timing -setup -setup_margin 0.15 -repair_tns 100 {*}$setup_options
   try_repair repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 }
+# A repair may have split a net with an input diode: see that each input
+# still has its own (flow/input_diodes.tcl).
+protect_inputs $block
 detailed_placement
 check_placement -verbose
 

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/open.tcl
 source [file dirname [info script]]/report_corners.tcl
+source [file dirname [info script]]/input_diodes.tcl
 
 set block [ord::get_db_block]
 set build $::env(BUILD_DIR)
@@ -23,6 +24,9 @@ foreach inst [$block getInsts] {
 if {[llength $floating]} {
   error "[llength $floating] supply pins are unconnected, for example [lrange $floating 0 4]"
 }
+
+# INPUT DIODES (flow/input_diodes.tcl)
+report_input_diodes $block $build/reports/final_input_diodes.rpt
 
 # OUTPUTS
 write_db $build/final.odb

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/open.tcl
 source [file dirname [info script]]/report_corners.tcl
+source [file dirname [info script]]/input_diodes.tcl
 
 set block [ord::get_db_block]
 set reports $::env(BUILD_DIR)/reports
@@ -39,6 +40,9 @@ if {$top_routing_layer ne "TopMetal1"} {
   repair_timing -hold -hold_margin 0.1 -max_buffer_percent 20
 }
 global_route -start_incremental
+# A repair may have split a net with an input diode: see that each input
+# still has its own (flow/input_diodes.tcl).
+protect_inputs $block
 detailed_placement
 global_route -end_incremental {*}[lrange $route_options 0 0]
 estimate_parasitics -global_routing

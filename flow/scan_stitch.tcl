@@ -86,6 +86,12 @@ foreach port {scan_en_i test_mode_i} {
   insert_buffer -net $port -buffer_cell sg13g2_buf_4 -buffer_name ${port}_buffer
 }
 
+# PORT DIODES (flow/input_diodes.tcl)
+# Fixed beside the pins once the port buffers stand and before the cells
+# are legalized, so that global placement is as it was without them.
+source $::env(FLOW_DIR)/input_diodes.tcl
+place_port_diodes $block
+
 # CONSTRAINT CHECK
 # An unconstrained endpoint or unclocked register stops the flow here.
 utl::teeStringBegin

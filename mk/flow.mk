@@ -83,7 +83,7 @@ $(PART)/4_pdn.odb: $(PART)/3_scan.odb flow/nce_part/pdn.tcl $(PART_COMMON)
 $(PART)/5_1_gpl.odb: $(PART)/4_pdn.odb flow/global_place.tcl $(PART_COMMON)
 	$(call part_stage,flow/global_place.tcl)
 
-$(PART)/5_2_stitch.odb: $(PART)/5_1_gpl.odb flow/scan_stitch.tcl $(PART_COMMON)
+$(PART)/5_2_stitch.odb: $(PART)/5_1_gpl.odb flow/scan_stitch.tcl flow/input_diodes.tcl $(PART_COMMON)
 	$(call part_stage,flow/scan_stitch.tcl)
 
 $(PART)/5_3_resized.odb: $(PART)/5_2_stitch.odb flow/repair_design.tcl $(PART_COMMON)
@@ -104,7 +104,14 @@ $(PART)/8_cts.odb: $(PART)/7_grt.odb flow/cts.tcl flow/report_corners.tcl $(PART
 	$(call part_stage,flow/cts.tcl,slow fast)
 	grep -E "^(timing|Design area|instances)" $(PART)/logs/8_cts.log
 
-$(PART)/9_route.odb: $(PART)/8_cts.odb flow/route.tcl flow/report_corners.tcl $(PART_COMMON)
+# Once the tree stands, each SRAM input gets a diode beside it and the
+# clock port's diode joins its net (flow/input_diodes.tcl); the routing
+# stages see that each input keeps its diode.
+$(PART)/8_1_diodes.odb: $(PART)/8_cts.odb flow/diodes.tcl flow/input_diodes.tcl $(PART_COMMON)
+	$(call part_stage,flow/diodes.tcl,slow,1)
+	grep "^input diodes" $(PART)/logs/8_1_diodes.log
+
+$(PART)/9_route.odb: $(PART)/8_1_diodes.odb flow/route.tcl flow/input_diodes.tcl flow/report_corners.tcl $(PART_COMMON)
 	$(call part_stage,flow/route.tcl,slow fast,1)
 	grep -E "^(timing|Design area|instances|\[INFO ANT-0002\]|\[INFO DRT-0199\])" $(PART)/logs/9_route.log
 
@@ -112,16 +119,16 @@ $(PART)/9_route.odb: $(PART)/8_cts.odb flow/route.tcl flow/report_corners.tcl $(
 # routed database.
 $(PART)/9_route_slow.spef $(PART)/9_route_fast.spef: $(PART)/9_route.odb ;
 
-$(PART)/9_1_eco.odb: $(PART)/9_route.odb $(PART)/9_route_slow.spef $(PART)/9_route_fast.spef flow/eco.tcl flow/report_corners.tcl $(PART_COMMON)
+$(PART)/9_1_eco.odb: $(PART)/9_route.odb $(PART)/9_route_slow.spef $(PART)/9_route_fast.spef flow/eco.tcl flow/input_diodes.tcl flow/report_corners.tcl $(PART_COMMON)
 	$(call part_stage,flow/eco.tcl,slow fast,1)
 	grep -E "^(timing|eco:|Design area|instances|\[INFO DRT-0199\])" $(PART)/logs/9_1_eco.log
 
 # FINAL DATABASE AND GDS
 # Fill, the final database, DEF, netlist and SPEF come from one session.
 # The GDS is streamed from that DEF with the run-time platform's layer map.
-$(PART)/final.odb: $(PART)/9_1_eco.odb flow/final.tcl flow/report_corners.tcl $(PART_COMMON)
+$(PART)/final.odb: $(PART)/9_1_eco.odb flow/final.tcl flow/input_diodes.tcl flow/report_corners.tcl $(PART_COMMON)
 	$(call part_stage,flow/final.tcl,slow fast,1)
-	grep -E "^(timing|Design area|instances)" $(PART)/logs/final.log
+	grep -E "^(timing|Design area|instances|input diodes)" $(PART)/logs/final.log
 
 $(PART)/final.def $(PART)/final.v $(PART)/final.spef $(PART)/final_slow.spef $(PART)/final_fast.spef: $(PART)/final.odb ;
 

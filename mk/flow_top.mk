@@ -53,7 +53,7 @@ $(TOP)/5_1_band.odb: $(TOP)/5_1_gpl.odb flow/nce_top/l1_band.tcl $(TOP_OUTLINE) 
 	$(call top_stage,flow/nce_top/l1_band.tcl)
 	grep "^cells for the L1 band" $(TOP)/logs/5_1_band.log
 
-$(TOP)/5_2_stitch.odb: $(TOP)/5_1_band.odb flow/nce_top/scan_stitch.tcl $(TOP_COMMON)
+$(TOP)/5_2_stitch.odb: $(TOP)/5_1_band.odb flow/nce_top/scan_stitch.tcl flow/input_diodes.tcl $(TOP_COMMON)
 	$(call top_stage,flow/nce_top/scan_stitch.tcl)
 
 $(TOP)/5_3_resized.odb: $(TOP)/5_2_stitch.odb flow/repair_design.tcl $(TOP_COMMON)
@@ -90,17 +90,17 @@ $(TOP)/8_1_shift.odb: $(TOP)/8_cts.odb flow/nce_top/shift_hold.tcl flow/report_c
 	$(call top_stage,flow/nce_top/shift_hold.tcl,slow fast,1,constraints/nce_top.shift.sdc)
 	grep -E "^(timing|Design area)" $(TOP)/logs/8_1_shift.log
 
-$(TOP)/8_2_diodes.odb: $(TOP)/8_1_shift.odb flow/nce_top/diodes.tcl $(TOP_COMMON)
+$(TOP)/8_2_diodes.odb: $(TOP)/8_1_shift.odb flow/nce_top/diodes.tcl flow/input_diodes.tcl $(TOP_COMMON)
 	$(call top_stage,flow/nce_top/diodes.tcl,slow,1)
-	grep "^partition diodes" $(TOP)/logs/8_2_diodes.log
+	grep "^partition diodes\|^input diodes" $(TOP)/logs/8_2_diodes.log
 
-$(TOP)/9_route.odb: $(TOP)/8_2_diodes.odb flow/route.tcl flow/report_corners.tcl $(TOP_COMMON)
+$(TOP)/9_route.odb: $(TOP)/8_2_diodes.odb flow/route.tcl flow/input_diodes.tcl flow/report_corners.tcl $(TOP_COMMON)
 	$(call top_stage,flow/route.tcl,slow fast,1)
 	grep -E "^(timing|Design area|instances|\[INFO ANT-0002\]|\[INFO DRT-0199\])" $(TOP)/logs/9_route.log
 
 $(TOP)/9_route_slow.spef $(TOP)/9_route_fast.spef: $(TOP)/9_route.odb ;
 
-$(TOP)/9_1_eco.odb: $(TOP)/9_route.odb $(TOP)/9_route_slow.spef $(TOP)/9_route_fast.spef flow/eco.tcl flow/report_corners.tcl $(TOP_COMMON)
+$(TOP)/9_1_eco.odb: $(TOP)/9_route.odb $(TOP)/9_route_slow.spef $(TOP)/9_route_fast.spef flow/eco.tcl flow/input_diodes.tcl flow/report_corners.tcl $(TOP_COMMON)
 	$(call top_stage,flow/eco.tcl,slow fast,1)
 	grep -E "^(timing|eco:|Design area|instances|\[INFO DRT-0199\])" $(TOP)/logs/9_1_eco.log
 
@@ -111,13 +111,13 @@ $(TOP)/9_1_eco_slow.spef $(TOP)/9_1_eco_fast.spef: $(TOP)/9_1_eco.odb ;
 # with DRT-1010. The second pass repairs hold in mode shift, with its
 # constraints; the third repairs slew, capacitance and fanout, then setup
 # by sizing, then hold.
-$(TOP)/9_2_shift.odb: $(TOP)/9_1_eco.odb $(TOP)/9_1_eco_slow.spef $(TOP)/9_1_eco_fast.spef flow/eco.tcl flow/report_corners.tcl $(TOP_COMMON)
+$(TOP)/9_2_shift.odb: $(TOP)/9_1_eco.odb $(TOP)/9_1_eco_slow.spef $(TOP)/9_1_eco_fast.spef flow/eco.tcl flow/input_diodes.tcl flow/report_corners.tcl $(TOP_COMMON)
 	$(call top_stage,flow/eco.tcl,slow fast,1,constraints/nce_top.shift.sdc,ECO_PASS=shift)
 	grep -E "^(timing|eco:|Design area|instances|\[INFO DRT-0199\])" $(TOP)/logs/9_2_shift.log
 
 $(TOP)/9_2_shift_slow.spef $(TOP)/9_2_shift_fast.spef: $(TOP)/9_2_shift.odb ;
 
-$(TOP)/9_3_repair.odb: $(TOP)/9_2_shift.odb $(TOP)/9_2_shift_slow.spef $(TOP)/9_2_shift_fast.spef flow/eco.tcl flow/report_corners.tcl $(TOP_COMMON)
+$(TOP)/9_3_repair.odb: $(TOP)/9_2_shift.odb $(TOP)/9_2_shift_slow.spef $(TOP)/9_2_shift_fast.spef flow/eco.tcl flow/input_diodes.tcl flow/report_corners.tcl $(TOP_COMMON)
 	$(call top_stage,flow/eco.tcl,slow fast,1,,ECO_PASS=final)
 	grep -E "^(timing|eco:|Design area|instances|\[INFO DRT-0199\])" $(TOP)/logs/9_3_repair.log
 
@@ -125,7 +125,7 @@ $(TOP)/9_3_repair_slow.spef $(TOP)/9_3_repair_fast.spef: $(TOP)/9_3_repair.odb ;
 
 # The fourth pass mends the slews and loads that the third pass's antenna
 # diodes make.
-$(TOP)/9_4_electrical.odb: $(TOP)/9_3_repair.odb $(TOP)/9_3_repair_slow.spef $(TOP)/9_3_repair_fast.spef flow/eco.tcl flow/report_corners.tcl $(TOP_COMMON)
+$(TOP)/9_4_electrical.odb: $(TOP)/9_3_repair.odb $(TOP)/9_3_repair_slow.spef $(TOP)/9_3_repair_fast.spef flow/eco.tcl flow/input_diodes.tcl flow/report_corners.tcl $(TOP_COMMON)
 	$(call top_stage,flow/eco.tcl,slow fast,1,,ECO_PASS=electrical)
 	grep -E "^(timing|eco:|Design area|instances|\[INFO DRT-0199\])" $(TOP)/logs/9_4_electrical.log
 
@@ -134,7 +134,7 @@ $(TOP)/9_4_electrical_slow.spef $(TOP)/9_4_electrical_fast.spef: $(TOP)/9_4_elec
 # The fifth pass mends the paths that are still within 0.05 ns of setup, by
 # upsizing gates and buffers of drive 1 and by a buffer after each gate of
 # no larger drive whose output slew on such a path exceeds 0.4 ns.
-$(TOP)/9_5_setup.odb: $(TOP)/9_4_electrical.odb $(TOP)/9_4_electrical_slow.spef $(TOP)/9_4_electrical_fast.spef flow/eco.tcl flow/report_corners.tcl $(TOP_COMMON)
+$(TOP)/9_5_setup.odb: $(TOP)/9_4_electrical.odb $(TOP)/9_4_electrical_slow.spef $(TOP)/9_4_electrical_fast.spef flow/eco.tcl flow/input_diodes.tcl flow/report_corners.tcl $(TOP_COMMON)
 	$(call top_stage,flow/eco.tcl,slow fast,1,,ECO_PASS=setup)
 	grep -E "^(timing|eco:|Design area|instances|\[INFO DRT-0199\])" $(TOP)/logs/9_5_setup.log
 
@@ -142,13 +142,13 @@ $(TOP)/9_5_setup_slow.spef $(TOP)/9_5_setup_fast.spef: $(TOP)/9_5_setup.odb ;
 
 # The sixth pass gives the registers on port paths whose clock arrives far
 # from the mean a clock one tree stage earlier.
-$(TOP)/9_6_clock.odb: $(TOP)/9_5_setup.odb $(TOP)/9_5_setup_slow.spef $(TOP)/9_5_setup_fast.spef flow/eco.tcl flow/report_corners.tcl $(TOP_COMMON)
+$(TOP)/9_6_clock.odb: $(TOP)/9_5_setup.odb $(TOP)/9_5_setup_slow.spef $(TOP)/9_5_setup_fast.spef flow/eco.tcl flow/input_diodes.tcl flow/report_corners.tcl $(TOP_COMMON)
 	$(call top_stage,flow/eco.tcl,slow fast,1,,ECO_PASS=clock)
 	grep -E "^(timing|eco:|Design area|instances|\[INFO DRT-0199\])" $(TOP)/logs/9_6_clock.log
 
-$(TOP)/final.odb: $(TOP)/9_6_clock.odb flow/final.tcl flow/report_corners.tcl $(TOP_COMMON)
+$(TOP)/final.odb: $(TOP)/9_6_clock.odb flow/final.tcl flow/input_diodes.tcl flow/report_corners.tcl $(TOP_COMMON)
 	$(call top_stage,flow/final.tcl,slow fast,1)
-	grep -E "^(timing|Design area|instances)" $(TOP)/logs/final.log
+	grep -E "^(timing|Design area|instances|input diodes)" $(TOP)/logs/final.log
 
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef $(TOP)/final_slow.spef $(TOP)/final_fast.spef: $(TOP)/final.odb ;
 

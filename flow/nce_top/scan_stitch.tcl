@@ -147,6 +147,15 @@ foreach port {scan_en_i test_mode_i} {
   insert_buffer -net $port -buffer_cell sg13g2_buf_4 -buffer_name ${port}_buffer
 }
 
+# PORT DIODES (flow/input_diodes.tcl)
+# Fixed beside the pins once the port buffers stand and before the cells
+# are legalized, so that global placement is as it was without them. The
+# APB inputs enter the west channel, 29.82 um wide, on 30 um of the west
+# edge, where the rows within 20 um of the pins held too few free slots
+# (top-diode-1), so the search reaches 50 um here.
+source $::env(FLOW_DIR)/input_diodes.tcl
+place_port_diodes $block 50.0
+
 # CONSTRAINT CHECK
 # An unconstrained endpoint or unclocked register stops the flow here. The
 # two resets are asynchronous and bounded by set_max_delay, so they alone
