@@ -177,6 +177,19 @@ The signal pins stand on the die's edges: the north edge (L1, faults,
 ``irq_o``, ``clk_i`` and ``rst_ni``) and the south edge (scan and test) on
 Metal2, and the west edge (APB) on Metal3 and Metal5.
 
+Antennas at the ports
+---------------------
+
+Each input port of either level has an sg13g2_antennanp of its own,
+fixed in a free site near its pin and joined to the port's net inside the
+block (the top's 167 within 22.8 um of their pins, the partition's 176
+within 20.4 um, top-diode-2 and part-diode-4). A wire that the chip routes
+to an input is therefore joined to a diode at the pin's layer and above.
+Below the pin's layer the gates inside see only the block's own wires,
+which the block's antenna checks judge. An output port is driven by a cell
+inside the block; the chip's own gates on an output's net get no diode
+from the block.
+
 Hand-off files
 --------------
 

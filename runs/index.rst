@@ -1439,3 +1439,4 @@ Records
 - ``clean_build.rst``: clean-1 to clean-10, the release builds from a fresh clone, part-release-2, part-release-3, top-record-1, top-signoff-4, top-release-3, views-4, rr-test-1 to rr-test-3, ant-route-1, ant-eco-1 to ant-eco-4, top-release-2 and clean-11
 - ``top_eco_passes.rst``: eco-test-1 to eco-test-9 and top-eco-7 to top-eco-13, the shift-mode hold pass, RSZ-0074 and the final pass's slew and load repair
 - ``clock_trunk_ndr.rst``: top-ndr-1, a non-default rule on the top's tree root nets
+- ``input_diodes.rst``: ant-cases-1, part-diode-1 to part-diode-4, ant-base-1, ant-part-1, part-signoff-13, part-signoff-14, top-diode-1, top-diode-2, top-signoff-10 and ant-top-1, the input diodes and the strict antenna check

@@ -12,7 +12,7 @@ MACs per cycle); in redundancy mode half 1 repeats half 0's tile one cycle later
 and a mismatch replays the tile (32 MACs per cycle). The engine uses 18 SRAM
 macros (512x64 and 1024x16 only; the release withdraws the 1024x64).
 
-![Top level routed in mend-4: the four partitions as abstracts, the column with both activation banks between them](runs/nce_top_routed.png)
+![Top level routed in top-diode-2: the four partitions as abstracts, the column with both activation banks between them](runs/nce_top_routed.png)
 
 The RTL on main mends four faults of release 1.2 (a2d7611): a stopped job
 now stays busy until its work in flight has drained, so a job started after
@@ -29,11 +29,28 @@ buffers after weak drivers on the paths near setup, and a sixth gives a
 late register on an output path an earlier clock. The partition's RTL did
 not change.
 
-Both levels pass their sign-off on mend-4: the partition SIGNOFF PASS
-(part-signoff-12) and the top SIGNOFF PASS (top-signoff-9, 30 passed), and
-the project's own checks pass on mend-4's databases, flat timing among
-them at both corners in both modes. At a release the top misses the mutant
-bar of the main bench alone (Open).
+The layout on main gives each input port of both levels, and each input
+pin of an SRAM or partition, an antenna diode of its own beside it
+(flow/input_diodes.tcl), and the project's checks now read the kit's
+antenna rules strictly on each level's GDS, with the macros' layouts in it
+(flow/antenna_strict.py; runs/input_diodes.rst). Both levels were laid out
+again with the diodes (part-diode-4, top-diode-2). The partition passes its
+sign-off (part-signoff-14, SIGNOFF PASS). The top does not: its sign-off
+fails on setup alone (top-signoff-10, 29 passed, -0.090 ns from `l1_gnt_i`),
+and the strict antenna check leaves two of its own gates just over the
+limit (Open).
+
+| Target | Specification | Measured (part-diode-4, top-diode-2) |
+|---|---|---|
+| Core clock | 9.71 ns at the slow corner with 5% OCV, 0.3 ns setup uncertainty | partition +0.102 ns (part-signoff-14); top -0.090 ns, 2 of 11,403 endpoints, both from `l1_gnt_i` into `u_stream1` (top-signoff-10; flat timing -0.089 ns) |
+| Hold, all corners | 50 ps uncertainty | partition +0.033 ns; top +0.033 ns (fast) |
+| Antennas | none over the ratio | sign-off's antenna check passes at both levels; the strict reading of the GDS: partition no marker (ant-part-1), top two gates of its own at 203.0 and 200.7 on Metal5 against 200 (ant-top-1) |
+| Static IR drop | 3% per rail, 1.5% per level | partition 0.09%, top 0.21% |
+| Sign-off | SIGNOFF PASS at each level | partition SIGNOFF PASS (part-signoff-14); top SIGNOFF FAIL on slack (top-signoff-10) |
+
+The table below gives the layout before the diodes, mend-4; its antenna
+row comes from sign-off's check alone, and the strict reading was not run
+on it.
 
 | Target | Specification | Measured (mend-4) |
 |---|---|---|
@@ -52,7 +69,7 @@ bar of the main bench alone (Open).
 | Cells, partition | about 16,000 | 16,332 synthesized, 20,553 placed |
 | Cells, top | about 13,000 (setting 40,000 synthesized) | 39,397 synthesized, 51,259 placed |
 | DRC and LVS | clean | both levels clean (the top with SRAMs and partitions as black boxes, each partition signed off on its own); router reports empty after routing and every ECO pass |
-| Antennas | none over the ratio | none at either level |
+| Antennas | none over the ratio | none at either level (sign-off's check; the strict reading of the GDS was not run) |
 | Slew, capacitance, fanout | the kit's limits | within at both levels |
 | Withdrawn 1024x64 | in no netlist, DEF or GDS | none in the 8 netlists, DEFs and GDS of both levels |
 | Control outputs after reset | never unknown | none unknown in the four-state run |
@@ -105,6 +122,37 @@ whose report is an echo of an epoch bit (runs/reset_handshake.rst).
   on the mended RTL.
 
 ## Open
+
+- The top misses setup by 0.090 ns at the slow corner (top-signoff-10,
+  flat timing -0.089 ns): two endpoints of `u_stream1`'s state behind
+  `l1_gnt_i`, whose input delay leaves 3.4 ns, through twelve gates, among
+  them `nand3_1` and `nand4_1`, which come in no larger drive. The fifth
+  ECO pass mended the paths from -0.533 to -0.089 ns in the flow's timing
+  and stopped there. The same paths missed after mend-1's final pass and
+  before mend-4's fifth pass (flow/eco.tcl, SETUP PASS); no further repair
+  was tried on this layout.
+- The strict antenna reading of the top's GDS (ant-top-1) leaves two top
+  gates over the limit on Metal5: `_33695_` (`sg13g2_a22oi_1`, one of its
+  inputs) at 203.0 and `place18728/A` (`sg13g2_buf_1`, net `net18729`) at
+  200.7, against 200, each on two gate shapes; sign-off's antenna check
+  and check_antennas pass both nets. Both are nets of the top's own cells,
+  not nets into a macro. The sign-off command's closing notes let a ratio
+  up to 220 stand; the project's check fails on any marker, and both stay
+  listed here as misses.
+- The input diodes of bank A's upper 512x64 stand up to 239 um from their
+  pins (final stage report), since the rows beside that SRAM's pins are
+  full; 131 of its 284 stood beyond 80 um after the diode stage. Those of
+  the other SRAMs stand beyond their 40 um halos, within about 65 um in the
+  partition. The port diodes stand 10 to 23 um from their pins, since the
+  rows end 10 um inside the die edge. No diode stands beside the gates that
+  a port drives: legalized there after the tree they landed up to 174 um
+  away (part-diode-1).
+- The hand-off views (`make handoff`), the targets report and
+  `make checks-bad-inputs` were not run on part-diode-4 and top-diode-2;
+  views-7 and checks-1 are of mend-4. Of the project's checks, four-state
+  simulation, scan shift of every chain, the reset mask, the reset
+  crossing and the withdrawn-shape check passed on the new layout; flat
+  timing failed with the setup miss above.
 
 - No `--release` run of either level has run on the mended RTL. Release
   1.2 (a2d7611, clean-10) is the last release, on the RTL before the
@@ -206,10 +254,10 @@ SG13G2 kit with the OpenROAD-flow-scripts platform files (`$PDK_ROOT`,
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, design, bench, coverage and mutants at both levels, the partition flow to detailed placement, the floorplan and scan target check, the withdrawn-macro check, the core reset mask and the reset-crossing check on the synthesized netlists, each with its bad input, and the early sign-off runs |
+| `make ci` | the test command: model tests, design, bench, coverage and mutants at both levels, the partition flow to detailed placement, the floorplan and scan target check, the withdrawn-macro check, the core reset mask and the reset-crossing check on the synthesized netlists, each with its bad input, the strict antenna check on its two cases, and the early sign-off runs |
 | `make nce_part-final`, `make nce_top-final` | a level to its final database and GDS (the top needs the partition's views, `make nce_part-views`) |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make checks` | four-state simulation, scan shift simulation, flat timing, the core reset mask at the L1 output registers, the reset-crossing check of the APB side, the targets report and the withdrawn-macro check of every final netlist, DEF and GDS |
+| `make checks` | four-state simulation, scan shift simulation, flat timing, the core reset mask at the L1 output registers, the reset-crossing check of the APB side, the targets report, the withdrawn-macro check of every final netlist, DEF and GDS, and the strict antenna reading of each level's GDS |
 | `make signoff` | every level from the kit script to GDS, the sign-off of each level and the checks (hours, outside CI) |
 | `make handoff` | GDS, netlist, SPEF of each corner, constraints, LEF and Liberty of each corner of both levels and the kit script in build/handoff, each view checked against its GDS or netlist, with a MANIFEST (`make views-bad-inputs` runs the checks on their bad inputs) |
 | `signoff run signoff/nce_top.toml` | the sign-off of a level, after its flow has run |
