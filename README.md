@@ -242,7 +242,9 @@ whose report is an echo of an epoch bit (runs/reset_handshake.rst).
   flow/nce_top/pdn.tcl), the two view checks' argument handling, the
   lookup of the core reset net's driver in the reset-mask and reset-crossing
   checks, the retired setup mending beside the current one in flow/eco.tcl,
-  and the four-state run's bad input beside the APB side it copies.
+  the four-state run's bad input beside the APB side it copies, and the
+  walk over the input ports in flow/input_diodes.tcl's target list and port
+  diode placement, left apart since both ran in the layout above.
 
 ## Using it
 
